@@ -1,0 +1,447 @@
+Brotli block encoder: plan
+==========================
+
+The block turns meta-blocks from a CDN chip's match finder into a Brotli
+stream (RFC 7932).
+The match finder has already chosen the commands, split the blocks, built the
+prefix codes and coded the meta-block header, and it sends all of that with the
+literals.
+Four engines encode meta-blocks side by side, and the top hands them out,
+joins the engines' output in order and drives it to the stream DMA.
+The chip carries two such blocks, so the block is a hard macro with fixed
+pins and its own power grid.
+The process is ASAP7, the clock 1.4 GHz, and the timing targets are stated at
+SS, 0.63 V and 100 C.
+
+What you see at the ports and registers is specified in the interface
+document; this plan gives the structure, the sizes, the clocks, the floorplan
+and the margins behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 16 20 20
+
+   * - Level
+     - Module
+     - Copies
+     - Cells planned
+     - SRAMs
+   * - Top
+     - ``brotli_encoder``
+     - 1
+     - 30,000 of its own
+     - 16 staging banks
+   * - Engine, hardened
+     - ``brotli_engine``
+     - 4 (``u_engine0`` to ``u_engine3``)
+     - 67,000 each
+     - 2 × ``LANES`` + 6
+
+``LANES``, the literal lanes of an engine, sizes the design: six are planned,
+and two to seven are accepted.
+Each lane brings two SRAMs, so the block has 88 SRAMs at six lanes.
+The rule for the first synthesis is to keep six lanes if an engine lies within
+15% of 67,000 cells, and otherwise to take the lane count that comes nearest;
+an engine over about 100,000 cells, near what sign-off fits on one level,
+steps down until it fits.
+The count and the choice are in `Size at first synthesis`_.
+
+Data flow
+---------
+
+Ingress and distributor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512-bit ingress is registered at the west edge.
+At the descriptor beat of each meta-block the distributor picks the next idle
+engine in round-robin order, writes its number into the order queue, and
+forwards the beats to it through two register stages along the west strip.
+An engine holds one meta-block at a time and is idle again once the stitcher
+has read its rows.
+
+Receive phase
+~~~~~~~~~~~~~
+
+An engine writes each beat in the cycle it arrives.
+A table beat carries one row of the literal codes (written into every lane's
+table), one row of each of the three insert-and-copy tables, one command word
+and one literal word, so the 256 rows of the tables also bring up to 256
+command words and 2,048 literals.
+The distance rows, the context-map rows and the block-switch codes come in 41
+beats before them, and the coded header in H beats before those.
+The header bits pass straight through the packer into the staging rows, so the
+encode phase starts with the packer's window already holding the header's last
+partial row.
+Receiving takes 298 + H cycles.
+Every single-port SRAM of the engine is written only in this phase and read
+only in the encode phase.
+
+Encode phase
+~~~~~~~~~~~~
+
+Each cycle the engine takes one command word and up to ``LANES`` of its
+literals.
+The command unit keeps the block-switch state of the three categories and the
+four-entry distance cache, codes the insert and copy lengths, and reads the
+insert-and-copy and distance codes.
+Each lane computes its literal's context from the two bytes before it in the
+mode of its block type, reads its context map (address = context) and its
+literal codes (address = literal) in the same cycle, and selects the code from
+the two read words in the cycle that they come out.
+The block type, the mode and the context come from a prefix over the lanes one
+stage earlier, so the select after the reads is a small mux under a registered
+3-bit type.
+
+The packer joins each cycle's head (command switch, insert-and-copy code and
+extra bits), lane pieces (literal switch and literal code) and tail (distance
+switch, distance code and extra bits) into a window at a running bit offset,
+and writes each complete 512-bit row into the engine's four staging banks.
+At the end it reports the meta-block's bit length.
+
+Stitcher and egress
+~~~~~~~~~~~~~~~~~~~
+
+The stitcher takes the engine at the head of the order queue once its
+meta-block is complete, reads its rows from the four banks at one row a cycle,
+shifts them by the stream's running offset and sends 512-bit beats to the
+east egress register.
+After the last meta-block of a stream it pads to a byte and ends the stream
+with ``m_axis_tlast``.
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Figure
+     - Derivation
+   * - Bits emitted in one engine cycle, at most 300
+     - Head 92 (command switch 41, code 15, insert extra 12, copy extra 24),
+       one literal switch 41, six literal codes of 15, tail 77 (distance
+       switch 41, code 15, extra 21)
+   * - At most one staging row a cycle
+     - 300 bits a cycle is less than a 512-bit row
+   * - Receive, 298 + H cycles
+     - 1 descriptor, H header, 32 distance, 4 context-map, 5 block-switch and
+       256 table beats
+   * - Encode, 342 cycles at 2,048 literals
+     - ⌈2,048/6⌉ = 342 for six lanes kept busy; up to about 600 with short
+       inserts and further switches
+   * - Stitch, at most 256 cycles
+     - 131,072 bits in 512-bit rows
+   * - One meta-block about every 300 cycles
+     - Set by the ingress, so one or two engines encode at any time
+
+An engine that waits for the stitcher holds its meta-block, so four engines
+cover an encode phase of up to about 600 cycles while the ingress runs at one
+meta-block every 300.
+
+Limits
+~~~~~~
+
+A meta-block carries at most 256 command words, 2,048 literals and 131,072
+output bits, header included.
+The staging banks hold exactly the output limit (256 rows of 512 bits).
+The match finder knows the exact output size because it built the codes.
+A meta-block that breaks a limit is truncated, completes and raises an error
+bit, so the order queue never stops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 10 10
+
+   * - Use
+     - Macro
+     - Per engine
+     - In top
+     - Total
+   * - Literal codes, one per lane
+     - ``fakeram_256x128``
+     - 6
+     - 
+     - 24
+   * - Context map, one per lane
+     - ``fakeram7_64x28``
+     - 6
+     - 
+     - 24
+   * - Insert-and-copy codes
+     - ``fakeram_256x64``
+     - 3
+     - 
+     - 12
+   * - Distance codes
+     - ``fakeram7_64x256``
+     - 1
+     - 
+     - 4
+   * - Command FIFO
+     - ``fakeram_256x128``
+     - 1
+     - 
+     - 4
+   * - Literal FIFO
+     - ``fakeram_256x64``
+     - 1
+     - 
+     - 4
+   * - Staging banks
+     - ``fakeram_256x128``
+     - 
+     - 16
+     - 16
+
+Every SRAM is single-port and sits behind a wrapper whose clock passes
+through a clock gate that opens while its unit is active.
+The views are typical-only (a registered read of 218 ps, 50 ps setup and hold),
+so timing derates them by 10%.
+The project writes its own behavioural models of the four macros, because the
+kit's models OR their writes or are empty.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 48
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 714 ps
+     - Engines, ingress, stitcher, egress, every SRAM
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 1,428 ps
+     - Generated, ``clk`` divided by two, on its own port; AXI4-Lite and
+       the register file
+   * - ``scan_clk``
+     - ``clk`` and ``axil_clk``
+     - 10 ns
+     - Scan shift only
+
+``axil_clk`` comes from the same source as ``clk`` and its rising edge
+coincides with one of ``clk`` at the ports, so transfers between the two are
+timed as synchronous paths.
+The constraints add 40 ps of inter-clock uncertainty for the divider's phase
+offset, and both trees are built to the same insertion target.
+
+Each reset is synchronized on both edges by two flops of its own clock, and
+only that registered signal resets logic, gates the ready and valid outputs
+and is sent to the other domain.
+An asynchronous clear that drops at once could reach logic of the other domain
+inside its setup window, which is why even the assertion is synchronized.
+The engines get a further registered copy of ``rst_n`` from the top.
+The minimum lengths in the interface follow from this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 2 synchronizer cycles, 2 registered copies on the way into the engines,
+       and 4 cycles for each pipeline to clear under the synchronous reset, all
+       rounded up to 16 ``clk`` cycles (8 ``axil_clk`` cycles), so that the
+       ``axil_clk`` side also sees the reset status for a whole cycle
+   * - ``axil_rst_n``
+     - 2 synchronizer cycles and the AXI4-Lite handshake registers, rounded
+       up to 8 ``axil_clk`` cycles
+
+The sign-off modes are ``func``, ``mbist`` and ``shift``.
+``mbist_en`` is asynchronous, so it passes a two-flop synchronizer in the top
+and is listed as an asynchronous input.
+In ``func``, ``test_mode``, ``scan_en`` and the synchronized BIST enable are
+held at 0 by case analysis.
+In ``mbist`` the synchronized enable is 1 and the BIST paths into every SRAM
+are timed at 714 ps.
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 and only ``scan_clk``
+exists.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Boundary
+     - Outside the block
+     - Note
+   * - Ingress inputs
+     - 285 ps
+     - The match finder abuts the block, so 429 ps are left inside
+   * - Egress outputs
+     - 320 ps
+     - 394 ps inside, from the egress register
+   * - AXI4-Lite
+     - 700 ps of 1,428
+     - Registered at the south edge
+   * - Other ports
+     - 40% of the period
+     - Test and status pins
+
+The engine's ports are registered on both sides, so an engine input arrives
+from a top register over a short wire and an engine output needs only the
+top's wire and the next register's setup.
+The staging write port is the exception: the packer's registers drive the
+banks through the bank wrapper's mux, so that budget holds the wire, the mux
+and the SRAM setup with its 10% derate.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` port is at the middle of the west edge.
+A trunk runs east along the middle channel to the engines' middle, and from
+that root an H-tree drives the two outer channels, each of which feeds a pair of
+facing engine ``clk`` pins.
+The top's own tree branches from the same root, so most of every path is
+common.
+Trunk buffers are LVT and stand only in channels and strips.
+Each engine builds its own tree from its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Budget at SS
+     - Figure
+   * - Port to engine ``clk`` pin
+     - 230 ps
+   * - Engine pin to its flops and SRAMs
+     - 320 ps
+   * - 5% OCV on the late path
+     - 28 ps
+   * - Left for spreading buffers
+     - 72 ps
+   * - Insertion, flat, at most
+     - 650 ps
+   * - Skew inside an engine
+     - 40 ps
+   * - OCV on the paths that are not shared
+     - 45 ps
+   * - Matching between the top's tree and the engine pins
+     - 25 ps
+   * - Skew, flat over both levels, at most
+     - 120 ps
+
+Floorplan
+---------
+
+The outline is a 1.3:1 portrait rectangle.
+SRAMs cannot be turned by 90 degrees on ASAP7 and their pins lie on one 84 um
+side, so each engine keeps its SRAMs in one row of columns along a long edge,
+in facing pairs with the lane logic between each pair, and a band of logic
+about 40 um deep runs the engine's length beside the row.
+Data flows west to east along that band: the FIFOs and the table loader at the
+west end, the command unit and the lanes in the middle, and the packer at the
+east end beside the staging banks.
+Engines 1 and 3 are mirrored about the x axis, so that each engine's ``clk``
+pin, at the middle of its SRAM-row edge, faces its neighbour's across a
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Size
+     - Derivation
+   * - Engine
+     - 310 × 130 um
+     - 14,700 um2 of SRAM and 67,000 cells at 62% utilization
+   * - Channels between engines
+     - 10 um
+     - At most 12; room for the trunk buffers and the M7 landings
+   * - West strip
+     - 22 um
+     - Ingress registers and the distributor's two stages for 512 bits
+   * - East strip
+     - 105 um
+     - Four 16.7 um banks beside each engine, then the stitcher and egress
+   * - South strip
+     - 20 um
+     - Register file, reset synchronizers, the top's BIST, test pins
+   * - Outline
+     - 440 × 572 um
+     - 22 + 310 + 105 (+ margin) by 20 + 4 × 130 + 3 × 10 (+ margin),
+       a ratio of 1.30
+
+Engines route signals on M1 to M6, and the top on M1 to M7.
+M8 and M9 carry only power, and VDD and VSS bumps alternate on a 50 um array
+over the whole outline.
+
+Power grid and IR drop
+----------------------
+
+The sign-off figure of each level is at the virus power, so the limits are the
+requirements' drops divided by 1.25 and shared out between the levels, since
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Drop
+     - At 1.25 × virus power
+     - At virus power
+   * - Top, from the bumps to the engines' pins and the top's cells
+     - 2.1%
+     - 1.68%
+   * - Engine, from the top's M7 landings to its cells
+     - 0.9%
+     - 0.72%
+   * - Clock buffers and gates, both levels added
+     - 2.0%
+     - 1.6%
+
+The engine grid has M1 and M2 rails and M5 and M6 straps, denser over the
+packer and the literal-code SRAMs, with its pins on M6.
+The engine's analysis is fed where the top's M7 straps land on those pins, so
+that the drop along its M6 straps is counted.
+The top's M7 straps over the engines are at most 15 um apart.
+M8 and M9 carry 2 um VDD and VSS straps about 7 to 8 um apart, with at least
+two M9 straps under each bump, and each bump is a set of feed points on the M9
+straps under its 16 um pad.
+The SRAM Liberty charges 1.345 pJ on each clock edge, about 3.8 mW a macro at
+1.4 GHz, which is above the 2.5 mW that the requirements state, so sign-off's
+SRAM power is on the safe side.
+
+Test
+----
+
+Every flop is scanned except the reset and BIST-enable synchronizers.
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement, in chains of at most 800 flops that never mix the ``clk``
+and ``axil_clk`` trees: 16 chains an engine and 8 in the top, 72 at the top's
+pins.
+Clock gates are ICG cells with their test enable on ``test_mode``, and the
+``GATE_OPEN`` bit holds every gate open, which the power virus uses.
+Memory BIST runs March C− on every SRAM at ``clk``, all at once, with one
+controller in each engine and one in the top.
+
+Verification
+------------
+
+The reference model in Python comes first, and its streams are decoded with
+the Brotli decoder library and compared with the raw data.
+The self-checking testbench of ``brotli_encoder`` is written from the
+interface document alone, and its scoreboard predicts every egress byte.
+
+Size at first synthesis
+-----------------------
+
+The figures of the first synthesis at full size are entered here with the
+run that made them.
