@@ -403,6 +403,12 @@ The runs of a command add up to its insert length.
 The match finder places the switches where the decoder's block counts run out,
 and the engine emits them where the words place them.
 It checks none of this.
+A literal switch whose ``literal_switch_at`` is not within the run emits no
+bits but still changes the literal block type.
+A distance switch in the word of a command that emits no distance code emits
+no bits and leaves the distance block type unchanged.
+A descriptor with ``command_words`` 0 encodes no command, so the meta-block's
+output is its header alone.
 
 Encoding
 --------
@@ -502,8 +508,9 @@ cycle, so a word with a run of r literals takes max(1, ⌈r/6⌉) cycles and a
 command with an insert of n literals and no further switch takes
 max(1, ⌈n/6⌉).
 Receiving takes one beat a cycle, 298 + H cycles a meta-block.
-The sustained rate counts N, the cycles from each meta-block's first command
-word taken to its last one taken, both included, and M, the sum over the same
+The sustained rate counts N, the cycles from the first cycle of each
+meta-block's first command word to the last cycle of its last word, both
+included, and M, the sum over the same
 commands of max(1, ⌈n/LANES⌉) plus one for each switch word.
 N/M must not exceed 1.0.
 
