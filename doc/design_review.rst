@@ -33,7 +33,8 @@ The second table holds the cases of a second review of the plan.
        8, so receiving took about 512 cycles
      - High
      - A table beat carries one row of every table, one command word and one
-       literal word, all written in one cycle: 298 + H cycles
+       literal word, all written in one cycle, and a side-table beat one row
+       of each small table: 321 + H cycles
      - ``test=workload``, whose ingress runs at one beat a cycle
    * - R3
      - Eight literal switches in one six-literal command need about 140 bits

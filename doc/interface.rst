@@ -174,7 +174,7 @@ Within a meta-block ``s_axis_tready`` does not fall, so after its first beat a
 meta-block is taken at one beat a cycle while ``s_axis_tvalid`` is 1.
 
 The beats come in this order, with H header beats, so that a meta-block has
-298 + H beats.
+321 + H beats.
 
 .. list-table::
    :header-rows: 1
@@ -191,19 +191,17 @@ The beats come in this order, with H header beats, so that a meta-block has
      - The meta-block's header as coded bits, HB bits in all, in stream
        order from bit 0 of the first header beat. H = ⌈HB/512⌉. Bits at
        and beyond HB in the last beat are ignored
-   * - Distance codes
-     - 32
-     - Beat k holds rows 2k (bits 255:0) and 2k+1 (bits 511:256)
-   * - Context map
-     - 4
-     - Beat k holds row 16k+j in bits 32j+27:32j, for j from 0 to 15
-   * - Block-switch codes
-     - 5
-     - Entry e in beat ⌊e/25⌋, bits 20(e mod 25)+19:20(e mod 25)
+   * - Side tables
+     - 64
+     - Beat k holds row k of the distance codes and of the context map, and
+       block-switch code entries 2k and 2k+1
    * - Table
      - 256
      - Beat r holds row r of the literal codes, of the three insert-and-copy
        tables, command word r and literal word r
+
+Each beat brings at most one row of each table, because every table is a
+single-port SRAM that takes one row a cycle and the engine holds no beat back.
 
 Descriptor
 ~~~~~~~~~~
@@ -313,6 +311,26 @@ Table beat
    * - 511:448
      - Literal word r: literal 8r+i of the meta-block in bits 8i+7:8i
 
+Side-table beat
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content of side-table beat k
+   * - 255:0
+     - Distance-code row k
+   * - 283:256
+     - Context-map row k, written into every lane's map
+   * - 303:284
+     - Block-switch code entry 2k (k below 54)
+   * - 323:304
+     - Block-switch code entry 2k+1 (k below 54)
+
+The other bits are reserved and must be 0.
+
 Command words
 ~~~~~~~~~~~~~
 
@@ -407,6 +425,10 @@ A literal switch whose ``literal_switch_at`` is not within the run emits no
 bits but still changes the literal block type.
 A distance switch in the word of a command that emits no distance code emits
 no bits and leaves the distance block type unchanged.
+Words that break these rules (runs that do not add up to the insert, a
+switch word with no command word before it, or a cut at the 256th word inside
+a command) give bits that the interface does not specify, but the meta-block
+still completes within its limits.
 A descriptor with ``command_words`` 0 encodes no command, so the meta-block's
 output is its header alone.
 
@@ -478,8 +500,8 @@ Limits and errors
        bit 2
    * - More than 131,072 output bits, header included
      - The first 131,072 bits are kept and the rest is dropped. Error bit 3
-   * - ``s_axis_tlast`` on a beat other than beat 297 + H
-     - The meta-block's output is empty. Beats after 297 + H are taken and
+   * - ``s_axis_tlast`` on a beat other than beat 320 + H
+     - The meta-block's output is empty. Beats after 320 + H are taken and
        dropped up to ``s_axis_tlast``. Error bit 0
 
 Each such meta-block still takes its place in the order queue and completes,
@@ -494,8 +516,16 @@ offset, and sends a beat whenever 512 bits are complete.
 After the last meta-block of a stream it pads the stream with zero bits to a
 whole byte and sends the rest as a beat with ``m_axis_tlast`` set and
 ``m_axis_tkeep`` marking the bytes that carry data.
-A stream whose bits end on a beat boundary ends with a full beat.
-A stream with no bits at all ends with one beat whose ``m_axis_tkeep`` is 0.
+A stream whose last meta-block ends on a beat boundary ends with that full
+beat.
+When the last meta-block adds no bits (a framing error, say) while the stream
+sits on a beat boundary, the full beat before it has already gone out, and
+the stream ends with one beat whose ``m_axis_tkeep`` is 0.
+A stream with no bits at all ends the same way.
+A meta-block with a framing error still ends its stream if its descriptor
+carried ``s_axis_tuser``.
+Bytes outside ``m_axis_tkeep`` carry no data, and their value is not
+specified.
 The next stream starts at bit 0 of the next beat.
 ``m_axis_tvalid`` does not wait for ``m_axis_tready``, and a beat is held
 unchanged until it is taken.
@@ -507,7 +537,7 @@ An engine takes one command word and up to six of its literals (``LANES``) a
 cycle, so a word with a run of r literals takes max(1, ⌈r/6⌉) cycles and a
 command with an insert of n literals and no further switch takes
 max(1, ⌈n/6⌉).
-Receiving takes one beat a cycle, 298 + H cycles a meta-block.
+Receiving takes one beat a cycle, 321 + H cycles a meta-block.
 The sustained rate counts N, the cycles from the first cycle of each
 meta-block's first command word to the last cycle of its last word, both
 included, and M, the sum over the same

@@ -70,12 +70,16 @@ A table beat carries one row of the literal codes (written into every lane's
 table), one row of each of the three insert-and-copy tables, one command word
 and one literal word, so the 256 rows of the tables also bring up to 256
 command words and 2,048 literals.
-The distance rows, the context-map rows and the block-switch codes come in 41
-beats before them, and the coded header in H beats before those.
+The distance rows, the context-map rows and the block-switch codes come in 64
+side-table beats before them, one row of each table a beat, and the coded
+header in H beats before those.
+Packing two distance rows or sixteen map rows into a beat would save 23 beats,
+but the single-port tables take one row a cycle, so the engine would have to
+hold about 9,200 bits of rows in flops until the tables were free.
 The header bits pass straight through the packer into the staging rows, so the
 encode phase starts with the packer's window already holding the header's last
 partial row.
-Receiving takes 298 + H cycles.
+Receiving takes 321 + H cycles.
 Every single-port SRAM of the engine is written only in this phase and read
 only in the encode phase.
 
@@ -126,20 +130,20 @@ Rates
        switch 41, code 15, extra 21)
    * - At most one staging row a cycle
      - 300 bits a cycle is less than a 512-bit row
-   * - Receive, 298 + H cycles
-     - 1 descriptor, H header, 32 distance, 4 context-map, 5 block-switch and
-       256 table beats
+   * - Receive, 321 + H cycles
+     - 1 descriptor, H header, 64 side-table and 256 table beats
    * - Encode, 342 cycles at 2,048 literals
      - ⌈2,048/6⌉ = 342 for six lanes kept busy; up to about 600 with short
        inserts and further switches
    * - Stitch, at most 256 cycles
      - 131,072 bits in 512-bit rows
-   * - One meta-block about every 300 cycles
-     - Set by the ingress, so one or two engines encode at any time
+   * - One meta-block about every 330 cycles
+     - Set by the ingress (321 + H beats), so one or two engines encode at
+       any time
 
 An engine that waits for the stitcher holds its meta-block, so four engines
 cover an encode phase of up to about 600 cycles while the ingress runs at one
-meta-block every 300.
+meta-block every 330 cycles.
 
 Limits
 ~~~~~~
