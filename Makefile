@@ -1,0 +1,56 @@
+# Brotli block encoder
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+OPENROAD ?= openroad
+BUILD ?= build
+
+# ASAP7 kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Select Liberty by corner and threshold voltage
+# $(call cell_liberty,SS,LVT) gives the five standard-cell files of one flavour
+cell_liberty = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
+cell_lef = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a.lef
+
+# Name the SRAM views
+SRAM_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeram7_64x256
+macro_liberty = $(foreach m,$(1),$(LIB_DIR)/$(m).lib)
+macro_lef = $(foreach m,$(1),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Content stamps
+# $(call update_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the
+# contents of FILES or the SETTINGS text change, so a stage reruns on a
+# real change and not on a newer date.
+define update_stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2); printf '%s\n' "$(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "make brotli_engine-synth      engine synthesis only"
+	@echo "make brotli_engine-place      engine from synthesis through placement, with its picture"
+	@echo "make brotli_engine-check      floorplan and scan check of the placed engine"
+	@echo "make brotli_engine-views      engine abstract and timing views for the top"
+	@echo "make brotli_encoder-place     top level through placement"
+	@echo "THREADS=$(THREADS) BUILD=$(BUILD)"
+
+include tools/tools.mk
+include flow/brotli_engine/rules.mk
+include flow/brotli_encoder/rules.mk

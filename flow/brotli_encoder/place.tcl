@@ -1,0 +1,53 @@
+# Top placement
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(COMMON_DIR)/reports.tcl
+
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Check the constraints before placing
+puts "place: checking the constraints"
+check_setup -verbose
+
+# Place globally
+# The engines and banks take most of the core, so the top's cells fill the
+# strips and channels. Timing-driven, because the engine ports leave about
+# 250 ps outside the engines and the port bands are narrow.
+puts "place: global placement"
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Buffer the ports and repair slew, load and fanout
+# test_mode and scan_en are constant in the functional mode, which would
+# leave their nets unbuffered, yet each reaches every clock gate or scan
+# flop. Their case analysis is lifted for these two steps only.
+puts "place: repair design"
+estimate_parasitics -placement
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 $test_controls
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement
+
+# Repair setup timing
+puts "place: repair timing"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+# Report at SS with the derates of the constraints
+estimate_parasitics -placement
+report_stage place $reports
+report_checks -path_delay max -group_path_count 10 -format end > $reports/place_endpoints.rpt
+report_design_area
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+puts "place: wrote $results/3_place.odb and $results/3_place.def"

@@ -1,0 +1,59 @@
+# Top power grid
+
+read_db $::env(INPUT_DB)
+
+# Join every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M9 is the bump layer, so its straps become the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails and lower straps in the strips
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over everything
+# Each net has a strap every 10.8 um, so the engines' M6 pins are landed at
+# most 10.8 um apart, within the 15 um that the engine's own drop assumes.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# M8 and M9 mesh
+# The 2 um straps alternate VDD and VSS every 3.75 um, so each net has a
+# strap every 7.5 um and about half of each layer carries supply. A 16 um
+# bump pad then covers at least two straps of its own net.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.75 -pitch 7.5 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.75 -pitch 7.5 -offset 1.0
+
+# Vias of the core grid
+# The cut pitches keep the V6, V7 and V8 arrays inside the deck's spacing,
+# which the default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Land the M7 straps on the engines' M6 supply pins
+define_pdn_grid -name engines -macro -cells brotli_engine -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Join the banks' M4 supply pins to the M5 straps above them
+define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Build and check the grid
+pdngen
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+puts "power grid: built and checked"
+
+write_db $::env(RESULTS)/2_power_grid.odb
+puts "power grid: wrote $::env(RESULTS)/2_power_grid.odb"

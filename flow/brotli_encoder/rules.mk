@@ -1,0 +1,96 @@
+# Top flow
+
+TOP := brotli_encoder
+TOP_BUILD ?= $(BUILD)/$(TOP)
+TOP_FLOW := flow/$(TOP)
+TOP_CONSTRAINTS := constraints/$(TOP)
+TOP_VT ?= LVT RVT SLVT
+
+# Engine views
+# The engine flow writes the abstract and one timing view a corner.
+# TOP_ENGINE_VIEWS=DIR runs the top on views from elsewhere.
+TOP_ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
+TOP_ENGINE_LEF := $(TOP_ENGINE_VIEWS)/brotli_engine.lef
+TOP_ENGINE_LIB_SS := $(TOP_ENGINE_VIEWS)/brotli_engine_SS.lib
+
+# Synthesis
+# The engine's Liberty cell takes the place of its RTL, so the engines stay
+# hardened blocks and none of their logic enters the top netlist.
+brotli_encoder_TOP := $(TOP)
+brotli_encoder_RTL := rtl/$(TOP).v
+brotli_encoder_RTL_FOLDERS := rtl
+brotli_encoder_SDC := $(TOP_CONSTRAINTS)/func.sdc
+brotli_encoder_LIBERTY := $(foreach vt,$(TOP_VT),$(call cell_liberty,SS,$(vt))) \
+	$(call macro_liberty,fakeram_256x128) $(TOP_ENGINE_LIB_SS)
+brotli_encoder_SYNTH_OUT := $(TOP_BUILD)/synth
+$(eval $(call synthesis_rule,brotli_encoder))
+
+$(brotli_encoder_SYNTH_OUT)/inputs.md5: $(TOP_ENGINE_LIB_SS)
+
+# Layout settings
+TOP_CELL_LEFS := $(foreach vt,$(TOP_VT),$(call cell_lef,$(vt)))
+TOP_MACRO_LEFS := $(call macro_lef,fakeram_256x128) $(TOP_ENGINE_LEF)
+TOP_LAYOUT_LIBERTY := $(brotli_encoder_LIBERTY)
+TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+TOP_SCAN_SKIP := *reset_sync* *mbist_sync*
+TOP_PLACE_DENSITY ?= 0.65
+TOP_LAYOUT_ENV = FLOW_DIR=$(TOP_FLOW) COMMON_DIR=flow/common RESULTS=$(TOP_BUILD) \
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	LIBERTY="$(TOP_LAYOUT_LIBERTY)" DONT_USE="$(TOP_LAYOUT_DONT_USE)" \
+	SDC=$(TOP_CONSTRAINTS)/func.sdc RC_SETTINGS=$(RC_SETTINGS) TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Stage rule
+# $(call top_stage,STAGE,SCRIPT,INPUTS,SETTINGS) runs SCRIPT when the
+# contents of its inputs, the setup, the SDC or its settings change, and
+# adds its wall time to stage_times.txt.
+define top_stage
+$(TOP_BUILD)/$(1).md5: $(3) FORCE
+	$$(call update_stamp,$$@,$(3) $(TOP_FLOW)/setup.tcl $(TOP_CONSTRAINTS)/func.sdc $(2),$(4))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
+	@echo "layout: $(TOP) $(1)"
+	@start=$$$$(date +%s); \
+	$(TOP_LAYOUT_ENV) $(4) $$(call run_layout,$(2),$(TOP_BUILD)/$(1).log) \
+	  || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start ))" >> $(TOP_BUILD)/stage_times.txt; \
+	echo "layout: $(TOP) $(1) done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Floorplan, macros, port bands, pins, taps and scan flops
+$(eval $(call top_stage,1_floorplan,$(TOP_FLOW)/floorplan.tcl,$(brotli_encoder_SYNTH_OUT)/netlist.v $(TOP_ENGINE_LEF) flow/common/scan.tcl,NETLIST=$(brotli_encoder_SYNTH_OUT)/netlist.v SCAN_SKIP="$(TOP_SCAN_SKIP)"))
+
+$(TOP)-floorplan: $(TOP_BUILD)/1_floorplan.odb
+.PHONY: $(TOP)-floorplan
+
+# Power grid
+$(eval $(call top_stage,2_power_grid,$(TOP_FLOW)/power_grid.tcl,$(TOP_BUILD)/1_floorplan.odb,INPUT_DB=$(TOP_BUILD)/1_floorplan.odb))
+
+$(TOP)-power_grid: $(TOP_BUILD)/2_power_grid.odb
+.PHONY: $(TOP)-power_grid
+
+# Placement
+$(eval $(call top_stage,3_place,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/2_power_grid.odb flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/2_power_grid.odb REPORTS=$(TOP_BUILD)/reports PLACE_DENSITY=$(TOP_PLACE_DENSITY)))
+
+$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb
+
+$(TOP)-place: $(TOP_BUILD)/3_place.odb
+.PHONY: $(TOP)-place
+
+# Picture of the placed top
+$(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/3_place.def flow/common/picture.tcl
+	@echo "picture: $@"
+	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	DEF=$< IMAGE=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+$(TOP)-place: $(TOP_BUILD)/reports/3_place.png
+
+# Power sources for sign-off
+# Each bump becomes feed points on the M9 straps of its net under its pad.
+$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/2_power_grid.odb $(TOP_FLOW)/bump_sources.tcl
+	@echo "bumps: $@"
+	@INPUT_DB=$< OUTPUT=$@ $(call run_layout,$(TOP_FLOW)/bump_sources.tcl,$(TOP_BUILD)/bump_sources.log) \
+	  || { tail -20 $(TOP_BUILD)/bump_sources.log; exit 1; }
+
+$(TOP)-place: $(TOP_BUILD)/power_sources.toml

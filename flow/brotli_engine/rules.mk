@@ -1,0 +1,116 @@
+# Engine flow
+
+ENGINE := brotli_engine
+ENGINE_BUILD ?= $(BUILD)/$(ENGINE)
+ENGINE_FLOW := flow/$(ENGINE)
+ENGINE_CONSTRAINTS := constraints/$(ENGINE)
+
+# Engine RTL
+ENGINE_LANES ?= 6
+ENGINE_VT ?= LVT RVT SLVT
+
+# Synthesis
+brotli_engine_TOP := $(ENGINE)
+brotli_engine_RTL := rtl/brotli_engine.v
+brotli_engine_RTL_FOLDERS := rtl
+brotli_engine_SDC := $(ENGINE_CONSTRAINTS)/func.sdc
+brotli_engine_PARAMETERS := LANES=$(ENGINE_LANES)
+brotli_engine_RESETS := rst_n
+brotli_engine_LIBERTY := $(foreach vt,$(ENGINE_VT),$(call cell_liberty,SS,$(vt))) $(call macro_liberty,$(SRAM_MACROS))
+brotli_engine_SYNTH_OUT := $(ENGINE_BUILD)/synth
+$(eval $(call synthesis_rule,brotli_engine))
+
+# Layout settings
+ENGINE_CELL_LEFS := $(foreach vt,$(ENGINE_VT),$(call cell_lef,$(vt)))
+ENGINE_LAYOUT_LIBERTY := $(foreach vt,$(ENGINE_VT),$(call cell_liberty,SS,$(vt))) $(call macro_liberty,$(SRAM_MACROS))
+ENGINE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+ENGINE_LAYOUT_ENV = FLOW_DIR=$(ENGINE_FLOW) COMMON_DIR=flow/common RESULTS=$(ENGINE_BUILD) \
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_CELL_LEFS)" MACRO_LEFS="$(call macro_lef,$(SRAM_MACROS))" \
+	LIBERTY="$(ENGINE_LAYOUT_LIBERTY)" DONT_USE="$(ENGINE_LAYOUT_DONT_USE)" \
+	SDC=$(ENGINE_CONSTRAINTS)/func.sdc RC_SETTINGS=$(RC_SETTINGS) TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SRAM roles by instance path
+ENGINE_SRAM_PATHS := LITERAL_CODE_PATH='literal_code' COMMAND_FIFO_PATH='command_fifo' \
+	LITERAL_FIFO_PATH='literal_fifo' INSERT_COPY_PATH='insert_copy'
+ENGINE_SCAN_SKIP := *reset_sync* *bit_sync*
+
+# Stage rule
+# $(call engine_stage,STAGE,SCRIPT,INPUTS,SETTINGS) runs SCRIPT when the
+# contents of its inputs, the setup, the SDC or its settings change.
+define engine_stage
+$(ENGINE_BUILD)/$(1).md5: $(3) FORCE
+	$$(call update_stamp,$$@,$(3) $(ENGINE_FLOW)/setup.tcl $(ENGINE_CONSTRAINTS)/func.sdc $(2),$(4))
+
+$(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$(ENGINE_LAYOUT_ENV) $(4) $$(call run_layout,$(2),$(ENGINE_BUILD)/$(1).log) \
+	  || { tail -30 $(ENGINE_BUILD)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start ))" >> $(ENGINE_BUILD)/stage_times.txt; \
+	echo "layout: $(1) done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Floorplan
+$(eval $(call engine_stage,1_floorplan,$(ENGINE_FLOW)/floorplan.tcl,$(brotli_engine_SYNTH_OUT)/netlist.v flow/common/scan.tcl,NETLIST=$(brotli_engine_SYNTH_OUT)/netlist.v $(ENGINE_SRAM_PATHS) SCAN_SKIP="$(ENGINE_SCAN_SKIP)"))
+
+brotli_engine-floorplan: $(ENGINE_BUILD)/1_floorplan.odb
+.PHONY: brotli_engine-floorplan
+
+# Power grid
+$(eval $(call engine_stage,2_power_grid,$(ENGINE_FLOW)/power_grid.tcl,$(ENGINE_BUILD)/1_floorplan.odb,INPUT_DB=$(ENGINE_BUILD)/1_floorplan.odb $(ENGINE_SRAM_PATHS)))
+
+brotli_engine-power_grid: $(ENGINE_BUILD)/2_power_grid.odb
+.PHONY: brotli_engine-power_grid
+
+# Placement
+ENGINE_PLACE_DENSITY ?= 0.60
+$(eval $(call engine_stage,3_place,$(ENGINE_FLOW)/place.tcl,$(ENGINE_BUILD)/2_power_grid.odb flow/common/scan.tcl flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/2_power_grid.odb REPORTS=$(ENGINE_BUILD)/reports PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)))
+
+$(ENGINE_BUILD)/3_place.def: $(ENGINE_BUILD)/3_place.odb
+
+brotli_engine-place: $(ENGINE_BUILD)/3_place.odb
+.PHONY: brotli_engine-place
+
+# Picture of the placed engine
+$(ENGINE_BUILD)/reports/3_place.png: $(ENGINE_BUILD)/3_place.def flow/common/picture.tcl
+	@echo "picture: $@"
+	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_CELL_LEFS)" MACRO_LEFS="$(call macro_lef,$(SRAM_MACROS))" \
+	DEF=$< IMAGE=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl > $(ENGINE_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/picture.log; exit 1; }
+
+brotli_engine-place: $(ENGINE_BUILD)/reports/3_place.png
+
+# Floorplan and scan check of the placed engine
+ENGINE_CHECK_DEF ?= $(ENGINE_BUILD)/3_place.def
+brotli_engine-check: $(ENGINE_CHECK_DEF)
+	@echo "check: $(ENGINE_CHECK_DEF)"
+	@status=0; \
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_CELL_LEFS)" MACRO_LEFS="$(call macro_lef,$(SRAM_MACROS))" \
+	DEF=$(ENGINE_CHECK_DEF) FLOW_DIR=$(ENGINE_FLOW) SCAN_SKIP="$(ENGINE_SCAN_SKIP)" \
+	$(call run_layout,flow/check_floorplan.tcl,$(ENGINE_BUILD)/check_floorplan.log) || status=$$?; \
+	grep '^check:' $(ENGINE_BUILD)/check_floorplan.log || true; exit $$status
+.PHONY: brotli_engine-check
+
+# Views for the top
+# They come from the placed engine with ideal clocks until the clock tree
+# stage exists. Each corner has a session of its own, so that its model
+# holds only its own delays.
+ENGINE_VIEWS := $(ENGINE_BUILD)/views
+ENGINE_VIEW_SOURCE ?= $(ENGINE_BUILD)/3_place.odb
+
+$(ENGINE_VIEWS)/brotli_engine_SS.lib $(ENGINE_VIEWS)/brotli_engine.lef &: $(ENGINE_VIEW_SOURCE) $(ENGINE_FLOW)/views.tcl
+	@echo "views: SS"
+	@$(ENGINE_LAYOUT_ENV) INPUT_DB=$(ENGINE_VIEW_SOURCE) VIEWS=$(ENGINE_VIEWS) CORNER=SS \
+	$(call run_layout,$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/views_SS.log) \
+	  || { tail -20 $(ENGINE_BUILD)/views_SS.log; exit 1; }
+
+$(ENGINE_VIEWS)/brotli_engine_FF.lib: $(ENGINE_VIEW_SOURCE) $(ENGINE_FLOW)/views.tcl
+	@echo "views: FF"
+	@$(ENGINE_LAYOUT_ENV) INPUT_DB=$(ENGINE_VIEW_SOURCE) VIEWS=$(ENGINE_VIEWS) CORNER=FF \
+	LIBERTY="$(foreach vt,$(ENGINE_VT),$(call cell_liberty,FF,$(vt))) $(call macro_liberty,$(SRAM_MACROS))" \
+	$(call run_layout,$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/views_FF.log) \
+	  || { tail -20 $(ENGINE_BUILD)/views_FF.log; exit 1; }
+
+brotli_engine-views: $(ENGINE_VIEWS)/brotli_engine.lef $(ENGINE_VIEWS)/brotli_engine_SS.lib $(ENGINE_VIEWS)/brotli_engine_FF.lib
+.PHONY: brotli_engine-views

@@ -1,0 +1,19 @@
+# Engine views
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# Drop the port drivers and loads
+# The model would otherwise count the clock port's driving cell into every
+# arc, and the top times its own drivers and wires.
+set_input_transition 0 [all_inputs]
+set_load 0 [all_outputs]
+estimate_parasitics -placement
+
+file mkdir $::env(VIEWS)
+write_timing_model -library_name brotli_engine_$::env(CORNER) $::env(VIEWS)/brotli_engine_$::env(CORNER).lib
+puts "views: wrote $::env(VIEWS)/brotli_engine_$::env(CORNER).lib"
+
+if {$::env(CORNER) eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/brotli_engine.lef
+    puts "views: wrote $::env(VIEWS)/brotli_engine.lef"
+}

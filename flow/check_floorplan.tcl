@@ -1,0 +1,321 @@
+# Floorplan and scan check
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc fail {text} {
+    global failures
+    puts "check: FAIL $text"
+    incr failures
+}
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Targets
+# Above 70% the SRAM channels stop routing. Below 45% the outline has grown
+# past what the SRAM row and the 40 um band need.
+set utilization_range {45.0 70.0}
+set halo 2.16
+set least_channel 14.0
+set chain_count 16
+set chain_limit 800
+set top_signal_layer M6
+set scan_skip $::env(SCAN_SKIP)
+
+# Check the utilization
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+lassign $utilization_range least most
+if {$utilization < $least || $utilization > $most} {
+    fail [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $least $most]
+} else {
+    puts [format "check: utilization %.1f%%" $utilization]
+}
+
+# Check that the SRAMs stand on the south edge in facing pairs
+# The pins are on the west edge of an R0 macro and on the east edge of an MY
+# macro. The nearest macro beside the pin edge must face it with the opposite
+# orientation, across a channel of at least 14 um.
+set facing 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+        fail "[$inst getName] is $orient, not R0 or MY"
+        continue
+    }
+
+    # Stand on the south edge or on another SRAM
+    if {[$box yMin] - [$core yMin] > 0.1 * $dbu} {
+        set below 0
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$other_box yMax] <= [$box yMin]
+                && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+                set below 1
+            }
+        }
+        if {!$below} {
+            fail "[$inst getName] stands off the south edge"
+        }
+    }
+
+    # Find the neighbour on the pin side
+    set partner ""
+    set gap 1e9
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+            continue
+        }
+        if {$orient eq "R0"} {
+            set distance [expr {[$box xMin] - [$other_box xMax]}]
+        } else {
+            set distance [expr {[$other_box xMin] - [$box xMax]}]
+        }
+        if {$distance >= 0 && $distance < $gap} {
+            set gap $distance
+            set partner $other
+        }
+    }
+    set wanted [expr {$orient eq "R0" ? "MY" : "R0"}]
+    if {$partner eq ""} {
+        fail "[$inst getName] ($orient) has no SRAM facing its pins"
+    } elseif {[$partner getOrient] ne $wanted} {
+        fail "[$inst getName] ($orient) faces [$partner getName] ([$partner getOrient]), not an $wanted macro"
+    } elseif {[microns $gap] < $least_channel} {
+        fail [format "%s faces %s across %.1f um" [$inst getName] [$partner getName] [microns $gap]]
+    } else {
+        incr facing
+    }
+}
+puts "check: [llength $macros] SRAMs, $facing facing a partner"
+
+# Check the keep-outs around the SRAMs
+set intruders 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set spread [expr {int($halo * $dbu) - 1}]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || [[$other getMaster] getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [$box xMin] - $spread && [$other_box xMin] < [$box xMax] + $spread
+            && [$other_box yMax] > [$box yMin] - $spread && [$other_box yMin] < [$box yMax] + $spread} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "[$other getName] lies inside the halo of [$inst getName]"
+            }
+        }
+    }
+}
+if {$intruders == 0} {
+    puts "check: halos of $halo um clear"
+} elseif {$intruders > 5} {
+    fail "[expr {$intruders - 5}] more cells inside halos"
+}
+
+# Check the pin sides
+proc side {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+set sides {
+    in_* west rst_n west cfg_* west mbist_en west test_mode west scan_en west scan_in* west
+    stage_* east stat_* east mbist_done east mbist_fail* east scan_out* east clk south
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set wanted ""
+    foreach {pattern edge} $sides {
+        if {[string match $pattern $name]} {
+            set wanted $edge
+            break
+        }
+    }
+    set actual [side $bterm]
+    if {$wanted eq "" || $actual ne $wanted} {
+        incr misplaced
+        if {$misplaced <= 5} {
+            fail "pin $name on the $actual edge, wanted [expr {$wanted eq {} ? {none} : $wanted}]"
+        }
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getRoutingLevel]
+            if {$layer > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
+                fail "pin $name on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+if {$misplaced == 0} {
+    puts "check: every pin on its edge"
+}
+
+# Check the routing layers of the flow and of any wires
+set limit [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set setting ""
+foreach script [glob $::env(FLOW_DIR)/*.tcl] {
+    set file [open $script]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*set_routing_layers\s.*-signal\s+(\S+)-(\S+)} $line -> low high]} {
+            set setting $high
+        }
+    }
+    close $file
+}
+if {$setting eq ""} {
+    fail "no set_routing_layers -signal in the flow"
+} elseif {[[[ord::get_db_tech] findLayer $setting] getRoutingLevel] > $limit} {
+    fail "the flow routes signals up to $setting"
+} else {
+    puts "check: signals routed up to $setting"
+}
+set file [open $::env(DEF)]
+set text [read $file]
+close $file
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+set high_layers [lmap layer [[ord::get_db_tech] getLayers] {
+    expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit ? [$layer getName] : [continue]}
+}]
+if {$start >= 0} {
+    foreach layer $high_layers {
+        if {[regexp "\\s(ROUTED|NEW)\\s+$layer\\s" [string range $text $start $end]]} {
+            fail "signal wires on $layer"
+        }
+    }
+}
+
+# Trace the scan chains through SI, across buffers and inverters
+proc next_scan_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+            lappend found [list flop $iterm]
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found [list buffer [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc follow_chain {net visited_name} {
+    upvar $visited_name visited
+    set flops {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set next_flop ""
+        foreach item [next_scan_pins $net] {
+            lassign $item kind value
+            if {$kind eq "flop"} {
+                set next_flop [$value getInst]
+            } else {
+                lappend pending $value
+            }
+        }
+        if {$next_flop ne ""} {
+            if {[info exists visited([$next_flop getName])]} {
+                break
+            }
+            set visited([$next_flop getName]) 1
+            lappend flops $next_flop
+            set pending [list [[$next_flop findITerm QN] getNet]]
+        }
+    }
+    return $flops
+}
+
+array set visited {}
+set chains 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no net on scan_in\[$chain\]"
+        continue
+    }
+    set flops [follow_chain [$port getNet] visited]
+    if {[llength $flops] == 0 || [llength $flops] > $chain_limit} {
+        fail "chain $chain has [llength $flops] flops"
+    } else {
+        incr chains
+    }
+    foreach flop $flops {
+        foreach pattern $scan_skip {
+            if {[string match $pattern [$flop getName]]} {
+                fail "chain $chain runs through [$flop getName]"
+            }
+        }
+    }
+}
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+        if {![info exists visited([$inst getName])]} {
+            fail "[$inst getName] is in no chain"
+        }
+    } elseif {[string match DFFHQN* $master]} {
+        set skipped 0
+        foreach pattern $scan_skip {
+            if {[string match $pattern [$inst getName]]} {
+                set skipped 1
+            }
+        }
+        if {!$skipped} {
+            incr plain_flops
+        }
+    }
+}
+if {$plain_flops > 0} {
+    fail "$plain_flops flops were not swapped for scan flops"
+}
+puts "check: $chains chains of at most $chain_limit over $scan_flops scan flops"
+
+if {$failures > 0} {
+    puts "check: $failures failures"
+    exit 1
+}
+puts "check: floorplan and scan targets met"
