@@ -54,3 +54,33 @@ help:
 include tools/tools.mk
 include flow/brotli_engine/rules.mk
 include flow/brotli_encoder/rules.mk
+
+# Reference model
+.PHONY: model-test
+model-test:
+	@echo "model: decode test"
+	python3 tests/test_model.py
+	@echo "model: case files against their generator"
+	python3 model/make_cases.py --check
+
+# Sign-off checks that need only the sources
+SIGNOFF_FAST ?= lock,design,bench
+.PHONY: signoff-fast-brotli_engine signoff-fast-brotli_encoder
+signoff-fast-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FAST) --out $(BUILD)/signoff/fast_$*
+
+# Early sign-off on the placed databases
+.PHONY: signoff-early-brotli_engine signoff-early-brotli_encoder
+signoff-early-brotli_engine: $(BUILD)/brotli_engine/3_place.def
+	signoff run signoff/brotli_engine.toml --early $< --out $(BUILD)/signoff/early_brotli_engine
+signoff-early-brotli_encoder: $(BUILD)/brotli_encoder/3_place.def
+	signoff run signoff/brotli_encoder.toml --early $< --out $(BUILD)/signoff/early_brotli_encoder
+
+# Continuous integration
+.PHONY: ci
+ci: model-test
+	$(MAKE) signoff-fast-brotli_engine signoff-fast-brotli_encoder
+	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-views
+	$(MAKE) brotli_encoder-place
+	$(MAKE) signoff-early-brotli_engine signoff-early-brotli_encoder
+	@echo "ci: every step passed"

@@ -32,12 +32,12 @@ Levels
    * - Top
      - ``brotli_encoder``
      - 1
-     - 30,000 of its own
+     - 30,000 of its own (39,300 synthesized)
      - 16 staging banks
    * - Engine, hardened
      - ``brotli_engine``
      - 4 (``u_engine0`` to ``u_engine3``)
-     - 67,000 each
+     - 67,000 each (42,300 synthesized)
      - 2 × ``LANES`` + 6
 
 ``LANES``, the literal lanes of an engine, sizes the design: six are planned,
@@ -364,24 +364,40 @@ channel.
      - Size
      - Derivation
    * - Engine
-     - 310 × 130 um
-     - 14,700 um2 of SRAM and 67,000 cells at 62% utilization
+     - 319.3 × 136.6 um
+     - The SRAM row sets the width (183.7 um of columns, five 18.9 um
+       channels between facing pairs, a 17.3 um loader strip and a 21.6 um
+       packer strip); the height is the 84 um column, its halo and a 40 um
+       logic band
    * - Channels between engines
      - 10 um
      - At most 12; room for the trunk buffers and the M7 landings
+   * - South strip
+     - 20 um
+     - Register file, reset synchronizers, the top's BIST, test pins
+   * - Outline height
+     - 598.6 um
+     - 20 + 4 × 136.6 + 3 × 10 + a 2 um margin
+   * - Outline width
+     - 460.5 um
+     - The height divided by 1.3
    * - West strip
      - 22 um
      - Ingress registers and the distributor's two stages for 512 bits
    * - East strip
-     - 105 um
-     - Four 16.7 um banks beside each engine, then the stitcher and egress
-   * - South strip
-     - 20 um
-     - Register file, reset synchronizers, the top's BIST, test pins
-   * - Outline
-     - 440 × 572 um
-     - 22 + 310 + 105 (+ margin) by 20 + 4 × 130 + 3 × 10 (+ margin),
-       a ratio of 1.30
+     - 119.2 um
+     - What is left: four 16.7 um banks beside each engine, then 33 um for
+       the stitcher and egress
+
+The engine's utilization is 48.8% at the floorplan and 52% after placement,
+below the planned 62%, because the netlist is 37% smaller than planned while
+the SRAM row fixes the width.
+A 20 um band reaches 61% but raises the congested global-route edges from 113
+to 2,643 (runs 004 to 006), so the band keeps its 40 um and the 62% target is listed
+as a miss.
+The engines stand from south to north in the order 3, 2, 1, 0, with engines 1
+and 3 mirrored, so that the clk pins of engines 3 and 2, and of 1 and 0, face
+each other across the outer channels.
 
 Engines route signals on M1 to M6, and the top on M1 to M7.
 M8 and M9 carry only power, and VDD and VSS bumps alternate on a 50 um array
@@ -447,5 +463,45 @@ interface document alone, and its scoreboard predicts every egress byte.
 Size at first synthesis
 -----------------------
 
-The figures of the first synthesis at full size are entered here with the
-run that made them.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Netlist (synthesis at SS, every register kept)
+     - Lanes
+     - Cells
+     - Registers
+     - Run
+   * - Engine, first synthesis
+     - 6
+     - 57,451
+     - 19,361
+     - 001
+   * - Engine, side tables one row a beat
+     - 6
+     - 42,285
+     - 10,166
+     - 004
+   * - Engine at five and seven lanes
+     - 5, 7
+     - 40,350, 44,302
+     - 9,856, 10,787
+     - 004
+   * - Top, its own cells
+     - 
+     - 39,254
+     - 8,295
+     - 016 to 018
+
+The first synthesis of the engine lay within 15% of 67,000 cells, so the
+engine keeps six lanes and 18 SRAMs, and the block keeps 88.
+The interface then changed so that each side-table beat brings one row of
+each small table, which removed about 9,200 flops that held rows until the
+single-port tables were free, and the engine fell to 42,285 cells.
+No lane count from two to seven brings that netlist within 15% of the plan (a
+lane costs about 2,000 cells), and seven lanes would add two SRAM columns and
+change the 88 SRAMs of the requirements, so six lanes stay.
+The planned size is corrected to 42,300 cells an engine and 39,300 in the top,
+about 209,000 cells for the block against the 300,000 of the estimate.
+The locked cell ceilings (134,000 an engine, 60,000 in the top) are
+unaffected.

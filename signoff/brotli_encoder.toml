@@ -1,0 +1,74 @@
+# Top-level sign-off
+include = ["signoff/brotli_encoder.limits.toml", "signoff/brotli_encoder.bumps.toml"]
+design = "design.json"
+patience = 4
+
+# clk and axil_clk come from one source, edge-aligned
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/brotli_encoder/synth/netlist.v"
+def = "build/brotli_encoder/3_place.def"
+gds = "build/brotli_encoder/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/brotli_encoder/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/brotli_encoder/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brotli_encoder/shift.sdc"]
+
+# Engines, hardened
+[[macro]]
+name = "brotli_engine"
+lef = "build/brotli_engine/views/brotli_engine.lef"
+lib = { slow = "build/brotli_engine/views/brotli_engine_SS.lib", fast = "build/brotli_engine/views/brotli_engine_FF.lib", typical = "build/brotli_engine/views/brotli_engine_TT.lib" }
+gds = "build/brotli_engine/final.gds"
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "the tester raises the BIST enable at any phase"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset is synchronized on both edges by two flops of its own clock"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power window over the virus run
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
