@@ -44,15 +44,16 @@ module command_unit #(
 );
 
   wire [4:0] slot_start;
-  reg [3:0] start_copy;
+  wire slot_command_end;
+  reg [4:0] start_copy;
 
-  // Start has a large fanout, so the scheduler, the cache and the switch
-  // coders each take a registered copy.
+  // Start has a large fanout, so the scheduler, the cache, the switch coders
+  // and the tail each take a registered copy.
   always @(posedge clk) begin
     if (!rst_n)
-      start_copy <= 4'd0;
+      start_copy <= 5'd0;
     else
-      start_copy <= {4{start}};
+      start_copy <= {5{start}};
   end
 
   wire word_command;
@@ -79,6 +80,7 @@ module command_unit #(
     .slot_valid           (slot_valid),
     .slot_start           (slot_start),
     .slot_last            (slot_last),
+    .slot_command_end     (slot_command_end),
     .slot_final           (slot_final),
     .slot_count           (slot_count),
     .slot_position        (slot_position),
@@ -225,6 +227,7 @@ module command_unit #(
   // Stage 2 of the word
   reg start_stage2;
   reg last_stage2;
+  reg end_stage2;
   reg command_stage2;
   reg implicit_stage2;
   reg emitted_stage2;
@@ -234,9 +237,11 @@ module command_unit #(
     if (!rst_n) begin
       start_stage2 <= 1'b0;
       last_stage2 <= 1'b0;
+      end_stage2 <= 1'b0;
     end else begin
       start_stage2 <= slot_start[4];
       last_stage2 <= slot_valid & slot_last;
+      end_stage2 <= slot_valid & slot_command_end;
     end
   end
 
@@ -259,6 +264,7 @@ module command_unit #(
   // Stage 3 of the word
   reg start_stage3;
   reg last_stage3;
+  reg end_stage3;
   reg command_stage3;
   reg emitted_stage3;
   reg [9:0] symbol;
@@ -291,9 +297,11 @@ module command_unit #(
     if (!rst_n) begin
       start_stage3 <= 1'b0;
       last_stage3 <= 1'b0;
+      end_stage3 <= 1'b0;
     end else begin
       start_stage3 <= start_stage2;
       last_stage3 <= last_stage2;
+      end_stage3 <= end_stage2;
     end
   end
 
@@ -317,6 +325,7 @@ module command_unit #(
   // Stage 4 of the word
   reg start_stage4;
   reg last_stage4;
+  reg end_stage4;
   reg command_stage4;
   reg emitted_stage4;
   reg [1:0] table_stage4;
@@ -329,9 +338,11 @@ module command_unit #(
     if (!rst_n) begin
       start_stage4 <= 1'b0;
       last_stage4 <= 1'b0;
+      end_stage4 <= 1'b0;
     end else begin
       start_stage4 <= start_stage3;
       last_stage4 <= last_stage3;
+      end_stage4 <= end_stage3;
     end
   end
 
@@ -349,6 +360,7 @@ module command_unit #(
   // Stage 5 of the word
   reg start_stage5;
   reg last_stage5;
+  reg end_stage5;
   reg command_stage5;
   reg emitted_stage5;
   reg [14:0] insert_copy_bits;
@@ -400,9 +412,11 @@ module command_unit #(
     if (!rst_n) begin
       start_stage5 <= 1'b0;
       last_stage5 <= 1'b0;
+      end_stage5 <= 1'b0;
     end else begin
       start_stage5 <= start_stage4;
       last_stage5 <= last_stage4;
+      end_stage5 <= end_stage4;
     end
   end
 
@@ -425,6 +439,8 @@ module command_unit #(
   wire [91:0] head_extra = {26'd0, head_rest} << insert_copy_length;
   wire [76:0] tail_code = {62'd0, distance_bits} << distance_switch_length;
   wire [76:0] tail_extra = {18'd0, tail_rest} << distance_length;
+  wire [76:0] tail_code_bits = {36'd0, distance_switch_bits} | tail_code | tail_extra;
+  wire [6:0] tail_code_len = tail_rest_length + {3'd0, distance_length};
 
   always @(posedge clk) begin
     if (start_stage5 & command_stage5) begin
@@ -434,9 +450,32 @@ module command_unit #(
       head_bits <= 92'd0;
       head_len <= 7'd0;
     end
-    if (last_stage5 & emitted_stage5) begin
-      tail_bits <= {36'd0, distance_switch_bits} | tail_code | tail_extra;
-      tail_len <= tail_rest_length + {3'd0, distance_length};
+  end
+
+  // The tail is ready at the last slot of the command word, but the literals
+  // of its switch words come first, so hold it until the command ends.
+  reg [76:0] tail_held;
+  reg [6:0] tail_held_len;
+  wire tail_ready = last_stage5 & command_stage5 & emitted_stage5;
+
+  always @(posedge clk) begin
+    if (start_copy[4] | (last_stage5 & command_stage5 & ~emitted_stage5)) begin
+      tail_held <= 77'd0;
+      tail_held_len <= 7'd0;
+    end else if (tail_ready) begin
+      tail_held <= tail_code_bits;
+      tail_held_len <= tail_code_len;
+    end
+  end
+
+  // Emit the tail with the last literals of the command
+  always @(posedge clk) begin
+    if (end_stage5 & tail_ready) begin
+      tail_bits <= tail_code_bits;
+      tail_len <= tail_code_len;
+    end else if (end_stage5 & ~command_stage5) begin
+      tail_bits <= tail_held;
+      tail_len <= tail_held_len;
     end else begin
       tail_bits <= 77'd0;
       tail_len <= 7'd0;

@@ -13,6 +13,7 @@ module word_scheduler #(
   output reg        slot_valid,
   output reg [4:0]  slot_start,
   output reg        slot_last,
+  output reg        slot_command_end,
   output reg        slot_final,
   output reg [2:0]  slot_count,
   output reg [1:0]  slot_position,
@@ -178,6 +179,7 @@ module word_scheduler #(
 
   always @(posedge clk) begin
     slot_last <= last;
+    slot_command_end <= last & (final_word | ~next_word[0]);
     slot_final <= final_word;
     slot_position <= position;
     slot_switch_offset <= switch_offset;

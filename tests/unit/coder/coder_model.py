@@ -209,15 +209,21 @@ class MetaBlock:
             return
         literal_budget = 2600 if self.kind == "literal_limit" else 2048
         word_budget = 256
-        commands = rng.randint(20, 120) if self.kind == "normal" else 400
+        commands = rng.randint(20, 120) if self.kind in ("normal", "switches") else 400
+        switches = self.kind == "switches"
         cache = list(self.distances)
         literal_count = 0
         for index in range(commands):
-            insert = self.pick_insert()
+            insert = rng.randint(0, 2 * self.lanes + 2) if switches else self.pick_insert()
             insert = min(insert, literal_budget - literal_count)
             literal_count += insert
             runs = [insert]
-            if insert >= 2 and rng.random() < 0.3:
+
+            # Split most inserts into switch words, some after an empty command run
+            if switches and insert >= 1 and rng.random() < 0.8:
+                cut = sorted(rng.sample(range(0, insert), min(insert, rng.randint(1, 3))))
+                runs = [b - a for a, b in zip([0] + cut, cut + [insert])]
+            elif insert >= 2 and rng.random() < 0.3:
                 cut = sorted(rng.sample(range(1, insert), min(insert - 1, rng.randint(1, 3))))
                 runs = [b - a for a, b in zip([0] + cut, cut + [insert])]
             final = index == commands - 1 or literal_count >= literal_budget
@@ -226,7 +232,13 @@ class MetaBlock:
             word = {"kind": 0, "insert": insert, "run": runs[0], "copy": copy,
                     "distance": distance,
                     "byte1": self.random_byte(), "byte2": self.random_byte()}
-            if runs[0] and rng.random() < 0.4:
+
+            # Place some switches beyond the command run
+            if switches and rng.random() < 0.3:
+                word["literal_switch"] = (rng.randint(runs[0], runs[0] + self.lanes),
+                                          rng.randint(0, self.literal_types - 1),
+                                          rng.randint(1, 4095))
+            elif runs[0] and rng.random() < 0.4:
                 word["literal_switch"] = (rng.randint(0, runs[0] - 1),
                                           rng.randint(0, self.literal_types - 1),
                                           rng.randint(1, 4095))
@@ -279,12 +291,13 @@ class MetaBlock:
         pieces = []
         pointer = 0
         history = (0, 0)
+        tail = Stream()
         if not words:
             pieces.append(((0, 0), [(0, 0)] * lanes, (0, 0)))
-        for word in words:
+        for index, word in enumerate(words):
             head = Stream()
-            tail = Stream()
             if word["kind"] == 0:
+                tail = Stream()
                 history = (word["byte1"], word["byte2"])
                 if "command_switch" in word:
                     command_switch.emit(head, *word["command_switch"])
@@ -324,6 +337,9 @@ class MetaBlock:
                 literal_switch.emit(switch_bits, new_type, count)
             run = word["run"]
             slots = max(1, -(-run // lanes))
+
+            # Put the distance after the literals of the command's last switch word
+            command_ends = index == len(words) - 1 or words[index + 1]["kind"] == 0
             for slot in range(slots):
                 lane_pieces = []
                 for lane in range(lanes):
@@ -342,7 +358,9 @@ class MetaBlock:
                         history = (literal, history[0])
                     lane_pieces.append((piece.value, piece.length))
                 head_piece = (head.value, head.length) if slot == 0 else (0, 0)
-                tail_piece = (tail.value, tail.length) if slot == slots - 1 else (0, 0)
+                tail_piece = (0, 0)
+                if slot == slots - 1 and command_ends:
+                    tail_piece = (tail.value, tail.length)
                 pieces.append((head_piece, lane_pieces, tail_piece))
         literal_total = sum(word["run"] for word in words)
         return pieces, self.command_words > 256, literal_total > 2048
@@ -414,7 +432,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
-    kinds = ["normal", "normal", "empty", "literal_limit", "command_limit", "normal"]
+    kinds = ["normal", "normal", "empty", "literal_limit", "command_limit", "normal", "switches"]
     for index, kind in enumerate(kinds):
         block = MetaBlock(rng, arguments.lanes, kind)
         count = block.write(os.path.join(arguments.out, "block%d" % index))
