@@ -52,6 +52,9 @@ module brotli_encoder (
   localparam ENGINE_MEMORIES = 2 * LANES + 6;
 
   wire                          core_rst_n;
+  wire                          west_port_rst_n;
+  wire                          east_port_rst_n;
+  wire                          south_port_rst_n;
   wire                          axil_core_rst_n;
   wire                          mbist_active;
   reg  [3:0]                    engine_rst_n;
@@ -75,6 +78,10 @@ module brotli_encoder (
   wire [4*18-1:0]               stage_bits;
   wire [4*4-1:0]                stage_error;
   wire [3:0]                    stage_end;
+  reg  [3:0]                    report_done;
+  reg  [4*18-1:0]               report_bits;
+  reg  [4*4-1:0]                report_error;
+  reg  [3:0]                    report_end;
   wire [3:0]                    stat_encode;
   wire [3:0]                    engine_bist_done;
   wire [3:0]                    engine_bist_fail;
@@ -101,6 +108,7 @@ module brotli_encoder (
 
   wire                          gate_open_request;
   wire                          gate_open;
+  reg  [3:0]                    engine_gate_open;
   wire                          error_clear_request;
   wire [3:0]                    error_clear_mask;
   wire [31:0]                   status;
@@ -125,10 +133,15 @@ module brotli_encoder (
   wire                          top_bist_done;
 
   // Synchronize resets and the BIST enable
-  reset_sync u_core_reset_sync (
+  // The core synchronizer keeps one copy of its second stage for the logic
+  // and one for the handshake gates on each of the west, east and south
+  // edges, so that no edge waits on a wire from the others.
+  reset_sync #(
+    .COPIES (4)
+  ) u_core_reset_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
-    .rst_sync_n  (core_rst_n)
+    .rst_sync_n  ({south_port_rst_n, east_port_rst_n, west_port_rst_n, core_rst_n})
   );
 
   reset_sync u_axil_reset_sync (
@@ -144,22 +157,52 @@ module brotli_encoder (
   );
 
   // Register the resets of the engines and the top's logic
-  // The synchronizer output itself only gates the handshake ports. They fall
-  // a cycle before the logic enters reset, and the flops behind them are
+  // The synchronizer outputs themselves only gate the handshake ports. They
+  // fall a cycle before the logic enters reset, and the flops behind them are
   // still cleared in the cycle after the gate opens, so no port takes a
   // transfer while its logic is in reset.
   always @(posedge clk) begin
     engine_rst_n <= {4{core_rst_n}};
-    west_rst_n <= core_rst_n;
-    east_rst_n <= core_rst_n;
-    south_rst_n <= core_rst_n;
+    west_rst_n <= west_port_rst_n;
+    east_rst_n <= east_port_rst_n;
+    south_rst_n <= south_port_rst_n;
   end
+
+  // Register each engine's report and configuration beside its pins
+  // The stitcher and the error register reach every engine, so they take
+  // the report a cycle later from these registers rather than from the pins.
+  always @(posedge clk) begin
+    if (!east_rst_n) begin
+      report_done <= 4'b0000;
+    end else begin
+      report_done <= stage_done;
+    end
+  end
+
+  always @(posedge clk) begin
+    report_bits <= stage_bits;
+    report_error <= stage_error;
+    report_end <= stage_end;
+  end
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : configuration
+      always @(posedge clk) begin
+        if (!engine_rst_n[e]) begin
+          engine_gate_open[e] <= 1'b0;
+        end else begin
+          engine_gate_open[e] <= gate_open;
+        end
+      end
+    end
+  endgenerate
 
   // Ingress and distributor
   ingress_distributor u_ingress (
     .clk             (clk),
     .rst_n           (west_rst_n),
-    .port_rst_n      (core_rst_n),
+    .port_rst_n      (west_port_rst_n),
     .bist_active     (mbist_active),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tuser    (s_axis_tuser),
@@ -204,7 +247,7 @@ module brotli_encoder (
     .stage_error    (stage_error[0*4+3:0*4]),
     .stage_end      (stage_end[0]),
     .stat_encode    (stat_encode[0]),
-    .cfg_gate_open  (gate_open),
+    .cfg_gate_open  (engine_gate_open[0]),
     .mbist_en       (mbist_active),
     .mbist_done     (engine_bist_done[0]),
     .mbist_fail     (engine_bist_fail[0]),
@@ -231,7 +274,7 @@ module brotli_encoder (
     .stage_error    (stage_error[1*4+3:1*4]),
     .stage_end      (stage_end[1]),
     .stat_encode    (stat_encode[1]),
-    .cfg_gate_open  (gate_open),
+    .cfg_gate_open  (engine_gate_open[1]),
     .mbist_en       (mbist_active),
     .mbist_done     (engine_bist_done[1]),
     .mbist_fail     (engine_bist_fail[1]),
@@ -258,7 +301,7 @@ module brotli_encoder (
     .stage_error    (stage_error[2*4+3:2*4]),
     .stage_end      (stage_end[2]),
     .stat_encode    (stat_encode[2]),
-    .cfg_gate_open  (gate_open),
+    .cfg_gate_open  (engine_gate_open[2]),
     .mbist_en       (mbist_active),
     .mbist_done     (engine_bist_done[2]),
     .mbist_fail     (engine_bist_fail[2]),
@@ -285,7 +328,7 @@ module brotli_encoder (
     .stage_error    (stage_error[3*4+3:3*4]),
     .stage_end      (stage_end[3]),
     .stat_encode    (stat_encode[3]),
-    .cfg_gate_open  (gate_open),
+    .cfg_gate_open  (engine_gate_open[3]),
     .mbist_en       (mbist_active),
     .mbist_done     (engine_bist_done[3]),
     .mbist_fail     (engine_bist_fail[3]),
@@ -351,9 +394,9 @@ module brotli_encoder (
     .queue_count      (queue_count),
     .queue_head       (queue_head),
     .queue_pop        (queue_pop),
-    .stage_done       (stage_done),
-    .stage_bits       (stage_bits),
-    .stage_end        (stage_end),
+    .stage_done       (report_done),
+    .stage_bits       (report_bits),
+    .stage_end        (report_end),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_data        (read_data),
@@ -368,7 +411,7 @@ module brotli_encoder (
   egress_port u_egress (
     .clk           (clk),
     .rst_n         (east_rst_n),
-    .port_rst_n    (core_rst_n),
+    .port_rst_n    (east_port_rst_n),
     .in_valid      (stitch_valid),
     .in_data       (stitch_data),
     .in_keep       (stitch_keep),
@@ -393,8 +436,8 @@ module brotli_encoder (
     .rst_n                (south_rst_n),
     .gate_open_request    (gate_open_request),
     .gate_open            (gate_open),
-    .stage_done           (stage_done),
-    .stage_error          (stage_error),
+    .stage_done           (report_done),
+    .stage_error          (report_error),
     .stat_encode          (stat_encode),
     .dispatch             (dispatch),
     .release_engine       (release_engine),
@@ -425,7 +468,7 @@ module brotli_encoder (
   ) u_axil_regs (
     .axil_clk            (axil_clk),
     .rst_n               (axil_core_rst_n),
-    .clk_rst_n           (core_rst_n),
+    .clk_rst_n           (south_port_rst_n),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
@@ -458,7 +501,7 @@ module brotli_encoder (
   );
 
   // Hold the BIST outputs while the domain is in reset
-  assign mbist_done = bist_done & core_rst_n;
-  assign mbist_fail = bist_fail & core_rst_n;
+  assign mbist_done = bist_done & south_port_rst_n;
+  assign mbist_fail = bist_fail & south_port_rst_n;
 
 endmodule

@@ -52,10 +52,11 @@ module ingress_distributor (
   reg  [511:0] engine_data [0:3];
 
   wire         accept;
-  wire         next_first;
   wire [2:0]   idle_count;
-  wire [1:0]   pending_count;
-  wire         engine_available;
+  wire [1:0]   held_count;
+  wire [1:0]   taken_count;
+  wire         ready_held;
+  wire         ready_taken;
   wire         beat_engine_end;
   wire [1:0]   beat_engine;
 
@@ -94,19 +95,21 @@ module ingress_distributor (
   // The ready flop decides one cycle ahead, so a descriptor still in the
   // ingress register and one taken in this cycle both hold an engine already.
   assign idle_count = {2'b00, ~busy[0]} + {2'b00, ~busy[1]} + {2'b00, ~busy[2]} + {2'b00, ~busy[3]};
-  assign pending_count = {1'b0, ingress_valid & ingress_first} + {1'b0, accept & expect_first};
-  assign engine_available = idle_count > {1'b0, pending_count};
+  assign held_count = {1'b0, ingress_valid & ingress_first};
+  assign taken_count = held_count + {1'b0, expect_first};
 
   // Decide the ready of the next cycle
-  // s_axis_tlast of this cycle's beat enters the decision, because after a
-  // last beat the next one is a descriptor and needs an idle engine.
-  assign next_first = accept ? s_axis_tlast : expect_first;
+  // Both outcomes are prepared before the handshake, which arrives late from
+  // the port and only selects between them. After a last beat the next one
+  // is a descriptor and needs an idle engine.
+  assign ready_held = !expect_first || idle_count > {1'b0, held_count};
+  assign ready_taken = !s_axis_tlast || idle_count > {1'b0, taken_count};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= !bist_active && (!next_first || engine_available);
+      ready <= !bist_active && (accept ? ready_taken : ready_held);
     end
   end
 

@@ -155,6 +155,11 @@ foreach {south north} $engine_rows {
     }
 }
 
+# Swap in the scan flops
+# The swap replaces each flop by a new instance, which would drop it from
+# its port band, so it comes before the bands are drawn.
+swap_scan_flops scan_en $::env(SCAN_SKIP)
+
 # Find the top's registers on an engine pin
 # An engine port leaves only about 250 ps outside the engine, so the register
 # at the other end must stand beside the pin. The search follows up to two
@@ -280,9 +285,6 @@ set_io_pin_constraint -pin_names $egress_ports -region [format "right:%.1f-%.1f"
 set_io_pin_constraint -pin_names $test_ports -region [format "bottom:%.1f-%.1f" $west_strip [expr {$south_middle - 10}]]
 set_io_pin_constraint -pin_names $axil_ports -region [format "bottom:%.1f-%.1f" [expr {$south_middle + 10}] [expr {$width - 10}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 4 -min_distance_in_tracks
-
-# Swap in the scan flops
-swap_scan_flops scan_en $::env(SCAN_SKIP)
 
 write_db $::env(RESULTS)/1_floorplan.odb
 puts "floorplan: wrote $::env(RESULTS)/1_floorplan.odb"
