@@ -100,7 +100,7 @@ module brotli_engine_tb;
   // Meta-block under test
   reg [511:0] descriptor_beat;
   reg [511:0] header_beat [0:127];
-  reg [511:0] body_beat [0:296];
+  reg [511:0] body_beat [0:319];
   integer header_length;
   integer header_count;
 
@@ -123,22 +123,16 @@ module brotli_engine_tb;
       descriptor_beat[199:184] = $random(seed);
       for (k = 0; k < 12; k = k + 1) descriptor_beat[200 + 4*k +: 4] = {$random(seed)} % 12;
       for (k = 0; k < header_count; k = k + 1) header_beat[k] = random_beat();
-      for (k = 0; k < 32; k = k + 1) begin
+      for (k = 0; k < 64; k = k + 1) begin
         body_beat[k] = 512'd0;
-        for (e = 0; e < 12; e = e + 1) begin
-          body_beat[k][e*20 +: 20] = random_entry();
-          body_beat[k][256 + e*20 +: 20] = random_entry();
+        for (e = 0; e < 12; e = e + 1) body_beat[k][e*20 +: 20] = random_entry();
+        for (e = 0; e < 8; e = e + 1) body_beat[k][256 + e*3 +: 3] = {$random(seed)} % 6;
+        if (k < 54) begin
+          body_beat[k][284 +: 20] = random_entry();
+          body_beat[k][304 +: 20] = random_entry();
         end
       end
-      for (k = 32; k < 36; k = k + 1) begin
-        body_beat[k] = 512'd0;
-        for (e = 0; e < 128; e = e + 1) body_beat[k][(e/8)*32 + (e%8)*3 +: 3] = {$random(seed)} % 6;
-      end
-      for (k = 36; k < 41; k = k + 1) begin
-        body_beat[k] = 512'd0;
-        for (e = 0; e < 25; e = e + 1) body_beat[k][e*20 +: 20] = random_entry();
-      end
-      for (k = 41; k < 297; k = k + 1) begin
+      for (k = 64; k < 320; k = k + 1) begin
         body_beat[k] = random_beat();
         for (e = 0; e < 6; e = e + 1) body_beat[k][e*20 +: 20] = random_entry();
         body_beat[k][127:120] = 8'd0;
@@ -149,8 +143,8 @@ module brotli_engine_tb;
       end
 
       // One command: no insert, copy of 4, no distance
-      body_beat[41][447:320] = 128'd0;
-      body_beat[41][320 + 25 +: 16] = 16'd4;
+      body_beat[64][447:320] = 128'd0;
+      body_beat[64][320 + 25 +: 16] = 16'd4;
     end
   endtask
 
@@ -159,7 +153,7 @@ module brotli_engine_tb;
     integer k;
     integer total;
     begin
-      total = 1 + header_count + 297 + extra_beats;
+      total = 1 + header_count + 320 + extra_beats;
       for (k = 0; k < total; k = k + 1) begin
         @(negedge clk);
         in_valid = 1'b1;
@@ -169,7 +163,7 @@ module brotli_engine_tb;
           in_data = descriptor_beat;
         end else if (k <= header_count) begin
           in_data = header_beat[k - 1];
-        end else if (k - 1 - header_count < 297) begin
+        end else if (k - 1 - header_count < 320) begin
           in_data = body_beat[k - 1 - header_count];
         end else begin
           in_data = random_beat();
@@ -235,10 +229,10 @@ module brotli_engine_tb;
 
       always @(check_tables) begin
         for (r = 0; r < 256; r = r + 1) begin
-          if (dut.lane[g].u_literal_code.u_ram.memory[r] !== body_beat[41 + r][127:0]) table_errors = table_errors + 1;
+          if (dut.lane[g].u_literal_code.u_ram.memory[r] !== body_beat[64 + r][127:0]) table_errors = table_errors + 1;
         end
         for (r = 0; r < 64; r = r + 1) begin
-          if (dut.lane[g].u_context_map.u_ram.memory[r][23:0] !== body_beat[32 + r/16][(r%16)*32 +: 24]) table_errors = table_errors + 1;
+          if (dut.lane[g].u_context_map.u_ram.memory[r][23:0] !== body_beat[r][256 +: 24]) table_errors = table_errors + 1;
         end
       end
     end
@@ -248,7 +242,7 @@ module brotli_engine_tb;
 
       always @(check_tables) begin
         for (r = 0; r < 256; r = r + 1) begin
-          if (dut.insert_copy[g].u_insert_copy.u_ram.memory[r] !== body_beat[41 + r][128 + g*64 +: 64]) table_errors = table_errors + 1;
+          if (dut.insert_copy[g].u_insert_copy.u_ram.memory[r] !== body_beat[64 + r][128 + g*64 +: 64]) table_errors = table_errors + 1;
         end
       end
     end
@@ -263,16 +257,16 @@ module brotli_engine_tb;
       -> check_tables;
       #0.01;
       for (r = 0; r < 256; r = r + 1) begin
-        if (dut.u_command_fifo.u_ram.memory[r] !== body_beat[41 + r][447:320]) table_errors = table_errors + 1;
-        if (dut.u_literal_fifo.u_ram.memory[r] !== body_beat[41 + r][511:448]) table_errors = table_errors + 1;
+        if (dut.u_command_fifo.u_ram.memory[r] !== body_beat[64 + r][447:320]) table_errors = table_errors + 1;
+        if (dut.u_literal_fifo.u_ram.memory[r] !== body_beat[64 + r][511:448]) table_errors = table_errors + 1;
       end
       for (r = 0; r < 64; r = r + 1) begin
-        if (dut.u_distance.u_ram.memory[r][239:0] !== body_beat[r/2][(r%2)*256 +: 240]) table_errors = table_errors + 1;
+        if (dut.u_distance.u_ram.memory[r][239:0] !== body_beat[r][239:0]) table_errors = table_errors + 1;
       end
       check(table_errors == 0, "every SRAM row as sent");
       if (table_errors != 0) $display("  %0d rows differ", table_errors);
       for (e = 0; e < 108; e = e + 1) begin
-        expected = ((e >= 41 && e <= 45) || (e >= 77 && e <= 81)) ? 20'd0 : body_beat[36 + e/25][(e%25)*20 +: 20];
+        expected = ((e >= 41 && e <= 45) || (e >= 77 && e <= 81)) ? 20'd0 : body_beat[e/2][284 + (e%2)*20 +: 20];
         check(dut.switch_codes[e*20 +: 20] === expected, "block-switch entry");
       end
       check(dut.command_words === 16'd1, "command words");
@@ -311,7 +305,7 @@ module brotli_engine_tb;
     // Well-framed meta-block
     build_block(1300);
     clear_stage();
-    send_block(296, 0, 1'b1);
+    send_block(319, 0, 1'b1);
     wait_done(cycles);
     check(stage_done, "done after a framed block");
     check(coder_starts == 1, "one coder start");
@@ -334,7 +328,7 @@ module brotli_engine_tb;
     // Late tlast
     build_block(0);
     clear_stage();
-    send_block(299, 3, 1'b0);
+    send_block(322, 3, 1'b0);
     wait_done(cycles);
     check(stage_done && stage_bits == 0 && stage_error == 4'b0001, "late tlast gives an empty block");
     check(coder_starts == 0, "no coder start after a late tlast");
@@ -349,7 +343,7 @@ module brotli_engine_tb;
     // Framed again after the errors, header on a row boundary
     build_block(1024);
     clear_stage();
-    send_block(296, 0, 1'b0);
+    send_block(319, 0, 1'b0);
     wait_done(cycles);
     check(stage_done && stage_error[0] == 1'b0 && stage_end == 1'b0, "framed block after the errors");
     check_receive();
