@@ -183,6 +183,44 @@ if {$misplaced == 0} {
     puts "check: every pin on its edge"
 }
 
+# Check that the west and east pins share one layer and its tracks
+# Engines 1 and 3 stand mirrored about the x axis in the top. Pins of one
+# layer, all on its tracks, land on the top's tracks in both orientations,
+# while M4 and M6 pitches cannot both fit the mirrored height.
+set side_layers [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [side $bterm] ni {west east}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            dict lappend side_layers [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+}
+if {[dict size $side_layers] != 1} {
+    fail "west and east pins on [dict size $side_layers] layers: [dict keys $side_layers]"
+} else {
+    dict for {layer_name positions} $side_layers {
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+        set tracks [dict create]
+        foreach y [$grid getGridY] {
+            dict set tracks $y 1
+        }
+        set off_track 0
+        foreach y $positions {
+            if {![dict exists $tracks $y]} {
+                incr off_track
+            }
+        }
+        if {$off_track} {
+            fail "$off_track west and east pins off the $layer_name tracks"
+        } else {
+            puts "check: [llength $positions] west and east pins on $layer_name tracks"
+        }
+    }
+}
+
 # Check the routing layers of the flow and of any wires
 set limit [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
 set setting ""
@@ -266,7 +304,9 @@ proc follow_chain {net visited_name} {
     return $flops
 }
 
+source $::env(COMMON_DIR)/scan.tcl
 array set visited {}
+set roots [dict create]
 set chains 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -279,6 +319,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         fail "chain $chain has [llength $flops] flops"
     } else {
         incr chains
+    }
+    set chain_clocks [lsort -unique [lmap flop $flops {clock_root [[$flop findITerm CLK] getNet] roots}]]
+    if {[llength $chain_clocks] > 1} {
+        fail "chain $chain mixes the clocks $chain_clocks"
     }
     foreach flop $flops {
         foreach pattern $scan_skip {

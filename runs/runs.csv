@@ -1,13 +1,21 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-010,brotli_encoder,place,-217.6,-4314.2,4.7,n/a,n/a,n/a,n/a,provisional engine abstract with the engine's port budgets as arcs; no port bands (010_top_first_placement.rst)
-011,brotli_encoder,place,-644.2,-807208.5,3.0,n/a,n/a,n/a,n/a,provisional abstract; port regions over the whole west and east strips; the placer kept every other cell out of them
-012,brotli_encoder,place,-140.7,-1125.5,-2.3,n/a,n/a,n/a,n/a,provisional abstract; 5 um port bands
-013,brotli_encoder,place,-794.2,-264068.9,3.6,n/a,n/a,n/a,n/a,provisional abstract; bands; reset net and handshake gates held as synthesized; dropped
-014,brotli_encoder,place,-488.4,-30979.6,-5.3,n/a,n/a,n/a,n/a,provisional abstract; bands; handshake gates held as synthesized; dropped
-015,brotli_encoder,place,-35.5,-245.0,19.3,n/a,n/a,8107.5,63077,engine views from the engine's placement; bands; top RTL of 38385 synthesized cells
-016,brotli_encoder,place,-123.6,-593.2,36.2,n/a,n/a,8768.2,66299,engine views; no port bands; top RTL of 39254 synthesized cells
-017,brotli_encoder,place,-30.7,-65.5,24.3,n/a,n/a,8888.4,66815,engine views; bands; same RTL as 016
-018,brotli_encoder,place,-51.8,-335.8,32.6,n/a,n/a,8874.8,67066,as 017 with clk on the centre line of the placed middle channel (0.03 um higher)
-019,brotli_encoder,place,-92.3,-1032.3,32.4,n/a,n/a,8911.0,67689,committed top RTL and flow on the current engine views; the scan swap leaves the port bands empty (019_top_port_timing.rst)
-020,brotli_encoder,place,40.0,0.0,19.2,n/a,n/a,9179.8,69815,per-edge reset copies; engine reports and gate enable registered on the top's side; ingress ready restructured; bands still empty
-021,brotli_encoder,place,30.4,0.0,26.7,n/a,n/a,9468.5,72235,as 020 with the scan swap before the port bands are drawn; bands hold their 2268 port registers
+run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,core_um,utilization_pct,cells,cell_area_um2,slvt_pct,record
+001,brotli_engine,57451,place,23.2,0.0,25.2,n/a,n/a,n/a,326.3 x 134.5,58.8,65005,10990.9,5.3,001_engine_first_placement.rst
+002,brotli_engine,57451,place,26.0,0.0,14.6,n/a,n/a,n/a,317.1 x 134.5,60.7,64347,10980.7,8.1,001_engine_first_placement.rst
+003,brotli_engine,57664,place,33.2,0.0,22.3,n/a,n/a,n/a,317.1 x 134.5,60.6,64405,10938.0,5.7,002_engine_scan_chains.rst
+004,brotli_engine,42285,place,30.9,0.0,23.5,2643,0,n/a,317.1 x 114.5,61.2,48996,7343.9,9.0,003_engine_band_depth.rst
+005,brotli_engine,42285,place,39.0,0.0,25.6,1775,0,n/a,317.1 x 124.5,56.3,48291,7320.9,6.7,003_engine_band_depth.rst
+006,brotli_engine,42285,place,33.6,0.0,23.0,113,0,n/a,317.1 x 134.5,52.0,48041,7290.0,4.7,003_engine_band_depth.rst
+007,brotli_engine,42285,place,34.7,0.0,22.9,129,0,n/a,317.1 x 134.5,52.1,48142,7305.2,5.1,007_engine_pin_layer.rst
+008,brotli_engine,42828,place,40.5,0.0,23.7,129,0,n/a,317.1 x 134.5,52.3,48881,7388.4,7.9,007_engine_pin_layer.rst
+010,brotli_encoder,n/a,place,-217.6,-4314.2,4.7,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,010_top_first_placement.rst
+011,brotli_encoder,n/a,place,-644.2,-807208.5,3.0,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,010_top_first_placement.rst
+012,brotli_encoder,n/a,place,-140.7,-1125.5,-2.3,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,010_top_first_placement.rst
+013,brotli_encoder,n/a,place,-794.2,-264068.9,3.6,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,010_top_first_placement.rst
+014,brotli_encoder,n/a,place,-488.4,-30979.6,-5.3,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,010_top_first_placement.rst
+015,brotli_encoder,38385,place,-35.5,-245.0,19.3,n/a,n/a,n/a,n/a,n/a,63077,8107.5,n/a,010_top_first_placement.rst
+016,brotli_encoder,39254,place,-123.6,-593.2,36.2,n/a,n/a,n/a,n/a,n/a,66299,8768.2,n/a,010_top_first_placement.rst
+017,brotli_encoder,39254,place,-30.7,-65.5,24.3,n/a,n/a,n/a,n/a,n/a,66815,8888.4,n/a,010_top_first_placement.rst
+018,brotli_encoder,39254,place,-51.8,-335.8,32.6,n/a,n/a,n/a,n/a,n/a,67066,8874.8,n/a,010_top_first_placement.rst
+019,brotli_encoder,n/a,place,-92.3,-1032.3,32.4,n/a,n/a,n/a,n/a,n/a,67689,8911.0,n/a,019_top_port_timing.rst
+020,brotli_encoder,n/a,place,40.0,0.0,19.2,n/a,n/a,n/a,n/a,n/a,69815,9179.8,n/a,019_top_port_timing.rst
+021,brotli_encoder,n/a,place,30.4,0.0,26.7,n/a,n/a,n/a,n/a,n/a,72235,9468.5,n/a,019_top_port_timing.rst

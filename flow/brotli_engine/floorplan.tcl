@@ -183,7 +183,12 @@ set clock_channel [lindex [lsort -real -index 0 [lmap channel $channels {
 }]] 0]
 set clock_x [expr {([lindex $clock_channel 1] + [lindex $clock_channel 2]) / 2}]
 set_io_pin_constraint -region bottom:[expr {$clock_x - 1}]-[expr {$clock_x + 1}] -pin_names [get_ports clk]
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
+
+# Keep every west and east pin on M4
+# Engines 1 and 3 stand mirrored about the x axis in the top, where M4 and
+# M6 pins cannot both land on their tracks, since the two pitches do not
+# divide the engine's height alike.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 puts [format "floorplan: clk at x = %.1f um" $clock_x]
 
 # Insert the taps

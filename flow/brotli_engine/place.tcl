@@ -18,7 +18,7 @@ puts "place: global placement"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location
-stitch_scan_chains 16 800 scan_in scan_out
+stitch_scan_chains 0 16 800 scan_in scan_out $::env(SCAN_SKIP)
 write_scan_chains $reports/scan_chains.txt
 
 # Buffer the ports and repair slew, load and fanout

@@ -64,7 +64,7 @@ brotli_engine-power_grid: $(ENGINE_BUILD)/2_power_grid.odb
 
 # Placement
 ENGINE_PLACE_DENSITY ?= 0.60
-$(eval $(call engine_stage,3_place,$(ENGINE_FLOW)/place.tcl,$(ENGINE_BUILD)/2_power_grid.odb flow/common/scan.tcl flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/2_power_grid.odb REPORTS=$(ENGINE_BUILD)/reports PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)))
+$(eval $(call engine_stage,3_place,$(ENGINE_FLOW)/place.tcl,$(ENGINE_BUILD)/2_power_grid.odb flow/common/scan.tcl flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/2_power_grid.odb REPORTS=$(ENGINE_BUILD)/reports PLACE_DENSITY=$(ENGINE_PLACE_DENSITY) SCAN_SKIP="$(ENGINE_SCAN_SKIP)"))
 
 $(ENGINE_BUILD)/3_place.def: $(ENGINE_BUILD)/3_place.odb
 
@@ -75,7 +75,7 @@ brotli_engine-place: $(ENGINE_BUILD)/3_place.odb
 $(ENGINE_BUILD)/reports/3_place.png: $(ENGINE_BUILD)/3_place.def flow/common/picture.tcl
 	@echo "picture: $@"
 	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_CELL_LEFS)" MACRO_LEFS="$(call macro_lef,$(SRAM_MACROS))" \
-	DEF=$< IMAGE=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	DEF=$< IMAGE=$@ WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl > $(ENGINE_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(ENGINE_BUILD)/picture.log; exit 1; }
 
@@ -87,30 +87,56 @@ brotli_engine-check: $(ENGINE_CHECK_DEF)
 	@echo "check: $(ENGINE_CHECK_DEF)"
 	@status=0; \
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_CELL_LEFS)" MACRO_LEFS="$(call macro_lef,$(SRAM_MACROS))" \
-	DEF=$(ENGINE_CHECK_DEF) FLOW_DIR=$(ENGINE_FLOW) SCAN_SKIP="$(ENGINE_SCAN_SKIP)" \
+	DEF=$(ENGINE_CHECK_DEF) FLOW_DIR=$(ENGINE_FLOW) COMMON_DIR=flow/common SCAN_SKIP="$(ENGINE_SCAN_SKIP)" \
 	$(call run_layout,flow/check_floorplan.tcl,$(ENGINE_BUILD)/check_floorplan.log) || status=$$?; \
 	grep '^check:' $(ENGINE_BUILD)/check_floorplan.log || true; exit $$status
 .PHONY: brotli_engine-check
 
 # Views for the top
 # They come from the placed engine with ideal clocks until the clock tree
-# stage exists. Each corner has a session of its own, so that its model
-# holds only its own delays.
+# stage exists. Each corner has a session of its own with only its own
+# Liberty loaded, since with several corners loaded every model takes the
+# slow clock-to-output. The SDC loses its set_driving_cell lines, which
+# name slow-corner cells and would be counted into every arc of the model.
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
 ENGINE_VIEW_SOURCE ?= $(ENGINE_BUILD)/3_place.odb
+ENGINE_VIEW_CORNERS := SS FF TT
+ENGINE_VIEW_SDC := $(ENGINE_BUILD)/views.sdc
 
-$(ENGINE_VIEWS)/brotli_engine_SS.lib $(ENGINE_VIEWS)/brotli_engine.lef &: $(ENGINE_VIEW_SOURCE) $(ENGINE_FLOW)/views.tcl
-	@echo "views: SS"
-	@$(ENGINE_LAYOUT_ENV) INPUT_DB=$(ENGINE_VIEW_SOURCE) VIEWS=$(ENGINE_VIEWS) CORNER=SS \
-	$(call run_layout,$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/views_SS.log) \
-	  || { tail -20 $(ENGINE_BUILD)/views_SS.log; exit 1; }
+$(ENGINE_VIEW_SDC): $(ENGINE_CONSTRAINTS)/func.sdc
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $@
 
-$(ENGINE_VIEWS)/brotli_engine_FF.lib: $(ENGINE_VIEW_SOURCE) $(ENGINE_FLOW)/views.tcl
-	@echo "views: FF"
-	@$(ENGINE_LAYOUT_ENV) INPUT_DB=$(ENGINE_VIEW_SOURCE) VIEWS=$(ENGINE_VIEWS) CORNER=FF \
-	LIBERTY="$(foreach vt,$(ENGINE_VT),$(call cell_liberty,FF,$(vt))) $(call macro_liberty,$(SRAM_MACROS))" \
-	$(call run_layout,$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/views_FF.log) \
-	  || { tail -20 $(ENGINE_BUILD)/views_FF.log; exit 1; }
+# View rule
+# $(call engine_view,CORNER) writes the timing view of one corner, and the
+# abstract with the slow one.
+define engine_view
+$(ENGINE_VIEWS)/brotli_engine_$(1).lib $(if $(filter SS,$(1)),$(ENGINE_VIEWS)/brotli_engine.lef) &: $(ENGINE_VIEW_SOURCE) $(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_SDC)
+	@echo "views: $(1)"
+	@$(ENGINE_LAYOUT_ENV) INPUT_DB=$(ENGINE_VIEW_SOURCE) VIEWS=$(ENGINE_VIEWS) CORNER=$(1) SDC=$(ENGINE_VIEW_SDC) \
+	LIBERTY="$(foreach vt,$(ENGINE_VT),$(call cell_liberty,$(1),$(vt))) $(call macro_liberty,$(SRAM_MACROS))" \
+	$$(call run_layout,$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/views_$(1).log) \
+	  || { tail -20 $(ENGINE_BUILD)/views_$(1).log; exit 1; }
+endef
+$(foreach corner,$(ENGINE_VIEW_CORNERS),$(eval $(call engine_view,$(corner))))
 
-brotli_engine-views: $(ENGINE_VIEWS)/brotli_engine.lef $(ENGINE_VIEWS)/brotli_engine_SS.lib $(ENGINE_VIEWS)/brotli_engine_FF.lib
+brotli_engine-views: $(ENGINE_VIEWS)/brotli_engine.lef $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_VIEWS)/brotli_engine_$(corner).lib)
 .PHONY: brotli_engine-views
+
+# Equivalence of the placed engine with its RTL
+# The netlist is written from the placed database, scan chains included, and
+# its copy for the check lacks the scan outputs, which the RTL ties low.
+brotli_engine_EQUIV_OUT := $(ENGINE_BUILD)/equiv
+brotli_engine_EQUIV_NETLIST := $(brotli_engine_EQUIV_OUT)/in/netlist.v
+brotli_engine_CLOCKS := clk
+brotli_engine_CONSTANTS := scan_en=0
+brotli_engine_REMOVE_PORTS := scan_out
+
+$(brotli_engine_EQUIV_NETLIST): $(ENGINE_BUILD)/3_place.odb $(ENGINE_FLOW)/netlist.tcl
+	@echo "netlist: $@"
+	@mkdir -p $(@D)
+	@INPUT_DB=$< NETLIST=$(ENGINE_BUILD)/3_place.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_engine_REMOVE_PORTS)" \
+	$(call run_layout,$(ENGINE_FLOW)/netlist.tcl,$(ENGINE_BUILD)/netlist.log) \
+	  || { tail -20 $(ENGINE_BUILD)/netlist.log; exit 1; }
+
+$(eval $(call equivalence_rule,brotli_engine))

@@ -2,9 +2,8 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-# Drop the port drivers and loads
-# The model would otherwise count the clock port's driving cell into every
-# arc, and the top times its own drivers and wires.
+# Drop the port transitions and loads
+# The top times its own drivers and wires into the engine's pins.
 set_input_transition 0 [all_inputs]
 set_load 0 [all_outputs]
 estimate_parasitics -placement

@@ -65,57 +65,154 @@ proc swap_scan_flops {scan_enable skip_patterns} {
     return $swapped
 }
 
-# Stitch the scan flops into chains by location
-# The flops are cut into as many horizontal bands as there are chains, each
-# with the same count, and each band is walked from west to east, so that
-# chain i runs from scan_in[i] on the west edge to scan_out[i] on the east
-# edge. SI of each flop takes QN of the one before it, so the chains invert
-# at every stage, which the shift test allows for. Chains over the limit are
-# still stitched, so that placement goes on, and the floorplan check fails
-# them.
-proc stitch_scan_chains {chain_count max_length scan_in scan_out} {
-    set block [ord::get_db_block]
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lassign [$inst getLocation] x y
-            lappend flops [list $inst $x $y]
+# Find the root of a clock net
+# The trace goes back through buffers, inverters and clock gates to a port,
+# or stops at any other driver, whose output net is then the root. Roots
+# already found are kept in the dictionary named by cache.
+proc clock_root {net cache_name} {
+    upvar $cache_name cache
+    set name [$net getName]
+    if {[dict exists $cache $name]} {
+        return [dict get $cache $name]
+    }
+    set root $name
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [$bterm getName]
         }
     }
-    set flop_count [llength $flops]
-    set length [expr {($flop_count + $chain_count - 1) / $chain_count}]
-    puts "scan: $flop_count flops in $chain_count chains of at most $length"
-    if {$length > $max_length} {
-        puts "scan: WARNING chains of $length flops exceed the limit of $max_length"
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set source ""
+        if {[string match ICG* $master]} {
+            set source [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    set source $input
+                }
+            }
+        }
+        if {$source ne "" && [$source getNet] ne "NULL"} {
+            set root [clock_root [$source getNet] cache]
+        }
+    }
+    dict set cache $name $root
+    return $root
+}
+
+# Stitch the scan flops into chains by location
+# Chains are numbered from first_chain and take their ports from the scan_in
+# and scan_out buses at those indices. Flops are grouped by the root of their
+# clock, so that no chain mixes two clock trees. Each group gets one chain,
+# and each further chain goes to the group whose chains are then the longest.
+# Flops whose names match one of the skip patterns are left out, so that no
+# chain runs through or ends on a synchronizer. Each group is cut into as
+# many horizontal bands as it has chains, each with the same count, and each
+# band is walked from west to east. SI of each flop takes QN of the one
+# before it, so the chains invert at every stage, which the shift test
+# allows for. Chains over the limit are still stitched, so that placement
+# goes on, and the floorplan check fails them.
+proc stitch_scan_chains {first_chain chain_count max_length scan_in scan_out skip_patterns} {
+    set block [ord::get_db_block]
+
+    # Group the scan flops by clock root
+    set groups [dict create]
+    set roots [dict create]
+    set skipped 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        set skip 0
+        foreach pattern $skip_patterns {
+            if {[string match $pattern $name]} {
+                set skip 1
+            }
+        }
+        if {$skip} {
+            incr skipped
+            continue
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} {
+            error "stitch_scan_chains: $name has no clock"
+        }
+        lassign [$inst getLocation] x y
+        dict lappend groups [clock_root $clock_net roots] [list $inst $x $y]
+    }
+    if {[dict size $groups] > $chain_count} {
+        error "stitch_scan_chains: [dict size $groups] clock trees need more than $chain_count chains"
+    }
+    puts "scan: [dict size $groups] clock trees, $skipped scan flops left out"
+
+    # Share out the chains
+    set order [lsort -integer -decreasing -index 1 [lmap {root flops} $groups {list $root [llength $flops]}]]
+    set shares [dict create]
+    foreach item $order {
+        dict set shares [lindex $item 0] 1
+    }
+    for {set spare [expr {$chain_count - [dict size $groups]}]} {$spare > 0} {incr spare -1} {
+        set longest ""
+        set longest_length -1
+        foreach item $order {
+            lassign $item root count
+            set length [expr {($count + [dict get $shares $root] - 1) / [dict get $shares $root]}]
+            if {$length > $longest_length} {
+                set longest $root
+                set longest_length $length
+            }
+        }
+        dict incr shares $longest
     }
 
     # Walk each band from west to east
-    set by_height [lsort -integer -index 2 $flops]
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set band [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        set band [lsort -integer -index 1 $band]
-        set previous [$block findNet "${scan_in}\[$chain\]"]
-        if {$previous eq "NULL"} {
-            error "stitch_scan_chains: no net ${scan_in}\[$chain\]"
+    set chain $first_chain
+    foreach item $order {
+        set root [lindex $item 0]
+        set flops [dict get $groups $root]
+        set share [dict get $shares $root]
+        set length [expr {([llength $flops] + $share - 1) / $share}]
+        puts "scan: clock $root, [llength $flops] flops in $share chains of at most $length from chain $chain"
+        if {$length > $max_length} {
+            puts "scan: WARNING chains of $length flops exceed the limit of $max_length"
         }
-        foreach flop $band {
-            set inst [lindex $flop 0]
-            [$inst findITerm SI] connect $previous
-            set previous [[$inst findITerm QN] getNet]
+        set by_height [lsort -integer -index 2 $flops]
+        for {set band 0} {$band < $share} {incr band} {
+            set members [lrange $by_height [expr {$band * $length}] [expr {($band + 1) * $length - 1}]]
+            set members [lsort -integer -index 1 $members]
+            set previous [$block findNet "${scan_in}\[$chain\]"]
             if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
-                [$inst findITerm QN] connect $previous
+                error "stitch_scan_chains: no net ${scan_in}\[$chain\]"
             }
-        }
+            foreach flop $members {
+                set inst [lindex $flop 0]
+                [$inst findITerm SI] connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+                    [$inst findITerm QN] connect $previous
+                }
+            }
 
-        # Drive the chain's output port from the last flop
-        set port [$block findBTerm "${scan_out}\[$chain\]"]
-        set tied [$port getNet]
-        $port disconnect
-        $port connect $previous
-        remove_unloaded_tie $tied
+            # Drive the chain's output port from the last flop
+            set port [$block findBTerm "${scan_out}\[$chain\]"]
+            if {$port eq "NULL"} {
+                error "stitch_scan_chains: no port ${scan_out}\[$chain\]"
+            }
+            set tied [$port getNet]
+            $port disconnect
+            $port connect $previous
+            remove_unloaded_tie $tied
+            incr chain
+        }
     }
-    puts "scan: stitched $chain_count chains"
+    puts "scan: stitched chains $first_chain to [expr {$chain - 1}]"
 }
 
 # Remove a tie cell that lost its last load
@@ -143,17 +240,25 @@ proc remove_unloaded_tie {net} {
     odb::dbNet_destroy $net
 }
 
-# Write each chain's length and end points, traced through the SI pins
+# Write each chain's clock, length and end points, traced through the SI pins
+# Scan inputs that reach no flop of this level, such as those that pass
+# straight to a hardened block, are left out.
 proc write_scan_chains {file} {
     set block [ord::get_db_block]
-    set out [open $file w]
+    set roots [dict create]
+    set chains {}
     foreach port [$block getBTerms] {
-        if {![regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> chain]} {
-            continue
+        if {[regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> chain]} {
+            lappend chains [list $chain $port]
         }
+    }
+    set out [open $file w]
+    foreach item [lsort -integer -index 0 $chains] {
+        lassign $item chain port
         set net [$port getNet]
         set length 0
         set last ""
+        set clocks {}
         while {$net ne "NULL"} {
             set next "NULL"
             foreach iterm [$net getITerms] {
@@ -165,11 +270,16 @@ proc write_scan_chains {file} {
                 break
             }
             incr length
-            set last [[$next getInst] getName]
-            set net [[[$next getInst] findITerm QN] getNet]
+            set inst [$next getInst]
+            set last [$inst getName]
+            lappend clocks [clock_root [[$inst findITerm CLK] getNet] roots]
+            set net [[$inst findITerm QN] getNet]
+        }
+        if {$length == 0} {
+            continue
         }
         set end [lmap bterm [expr {$net eq "NULL" ? {} : [$net getBTerms]}] {$bterm getName}]
-        puts $out "chain $chain flops $length last $last out $end"
+        puts $out "chain $chain clocks [lsort -unique $clocks] flops $length last $last out $end"
     }
     close $out
 }
