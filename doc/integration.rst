@@ -62,8 +62,8 @@ document lists.
 Test
 ----
 
-Connect ``scan_in[71:0]`` and ``scan_out[71:0]`` to the chip's scan
-controller: 72 chains of at most 800 flops, shifted at 100 MHz with
+Connect ``scan_in[75:0]`` and ``scan_out[75:0]`` to the chip's scan
+controller: 76 chains of at most 800 flops, shifted at 100 MHz with
 ``test_mode`` and ``scan_en`` at 1.
 Start memory BIST by raising ``mbist_en`` while no meta-block is in the block,
 and read ``mbist_done`` and ``mbist_fail``, or the BIST fail registers, once

@@ -103,12 +103,12 @@ Ports
      - in
      - static
      - Scan shift enable
-   * - ``scan_in[71:0]``, ``scan_out[71:0]``
+   * - ``scan_in[75:0]``, ``scan_out[75:0]``
      - in, out
      - scan_clk
-     - Scan chains, 16 for each engine (bits 16e to 16e+15) and 8 for the top
-       (bits 64 to 71). The RTL ties the outputs low; the chains are stitched
-       in the layout
+     - Scan chains, 16 for each engine (bits 16e to 16e+15) and 12 for the top
+       (bits 64 to 75: 11 on the ``clk`` tree, one on the ``axil_clk`` tree).
+       The RTL ties the outputs low; the chains are stitched in the layout
    * - ``mbist_en``
      - in
      - async

@@ -445,8 +445,13 @@ Test
 Every flop is scanned except the reset and BIST-enable synchronizers.
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement, in chains of at most 800 flops that never mix the ``clk``
-and ``axil_clk`` trees: 16 chains an engine and 8 in the top, 72 at the top's
-pins.
+and ``axil_clk`` trees.
+The plan had 16 chains an engine and 8 in the top, to be fixed once flops were
+counted.
+An engine has about 10,300 flops, which 16 chains of at most 650 hold.
+The top has about 8,300 flops on the ``clk`` tree and 81 on the ``axil_clk``
+tree, so it takes 11 chains on ``clk`` (at most 756 flops) and one on
+``axil_clk``: 12 chains in the top and 76 at the top's pins.
 Clock gates are ICG cells with their test enable on ``test_mode``, and the
 ``GATE_OPEN`` bit holds every gate open, which the power virus uses.
 Memory BIST runs March C− on every SRAM at ``clk``, all at once, with one

@@ -40,9 +40,9 @@ module brotli_encoder (
   input          test_mode,
   input          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  [71:0]  scan_in,
+  input  [75:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output [71:0]  scan_out,
+  output [75:0]  scan_out,
   input          mbist_en,
   output         mbist_done,
   output         mbist_fail
@@ -340,7 +340,7 @@ module brotli_encoder (
   );
 
   // Top scan chains are stitched in the layout
-  assign scan_out[71:64] = 8'd0;
+  assign scan_out[75:64] = 12'd0;
 
   // Staging banks, four per engine
   genvar b;

@@ -78,8 +78,8 @@ module brotli_encoder_tb;
   // Test
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [71:0] scan_in = '0;
-  wire [71:0] scan_out;
+  logic [75:0] scan_in = '0;
+  wire [75:0] scan_out;
   logic mbist_en = 1'b0;
   wire mbist_done;
   wire mbist_fail;
