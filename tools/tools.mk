@@ -119,3 +119,9 @@ $(1)-equiv: $$($(1)_EQUIV_NETLIST) $$($(1)_SYNTH_OUT)/netlist.v
 
 .PHONY: $(1)-equiv
 endef
+
+# Four-state simulation
+# $(call four_state,FILELIST,TOP,PLUSARGS,LOG) runs the bench in four states,
+# so an output that stays unknown after reset fails the bench's own check.
+four_state = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 \
+	&& tail -1 $(4) | grep -qx 'BENCH PASS' || { tail -5 $(4); exit 1; }
