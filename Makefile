@@ -84,3 +84,17 @@ ci: model-test
 	$(MAKE) brotli_encoder-place
 	$(MAKE) signoff-early-brotli_engine signoff-early-brotli_encoder
 	@echo "ci: every step passed"
+
+# Four-state runs of the bench
+FOUR_STATE_RUNS := registers resets
+FOUR_STATE_MODELS := sim/models/fakeram_256x128.v sim/models/fakeram_256x64.v sim/models/fakeram7_64x28.v \
+	sim/models/fakeram7_64x256.v sim/models/ICGx2_ASAP7_75t_R.v
+.PHONY: four-state
+four-state:
+	@mkdir -p $(BUILD)/four_state
+	@ls rtl/*.v $(FOUR_STATE_MODELS) tb/brotli_tb_pkg.sv tb/brotli_encoder_tb.sv > $(BUILD)/four_state/files.f
+	@for run in $(FOUR_STATE_RUNS); do \
+	  echo "four-state: $$run"; \
+	  $(call four_state,$(BUILD)/four_state/files.f,brotli_encoder_tb,+test=$$run +seed=7 +period_ns=0.714,$(BUILD)/four_state/$$run.log); \
+	done
+	@echo "four-state: every run passed"
