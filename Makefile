@@ -48,7 +48,11 @@ help:
 	@echo "make brotli_engine-place      engine from synthesis through placement, with its picture"
 	@echo "make brotli_engine-check      floorplan and scan check of the placed engine"
 	@echo "make brotli_engine-views      engine abstract and timing views for the top"
-	@echo "make brotli_encoder-place     top level through placement"
+	@echo "make brotli_engine-equiv      equivalence of the placed engine with its RTL"
+	@echo "make brotli_encoder-place     top level through placement, with its picture"
+	@echo "make brotli_encoder-check     floorplan and scan check of the placed top"
+	@echo "make brotli_encoder-equiv     equivalence of the placed top with its RTL"
+	@echo "make pictures                 copy both placement pictures into doc/images"
 	@echo "THREADS=$(THREADS) BUILD=$(BUILD)"
 
 include tools/tools.mk
@@ -64,7 +68,7 @@ model-test:
 	python3 model/make_cases.py --check
 
 # Sign-off checks that need only the sources
-SIGNOFF_FAST ?= lock,design,bench
+SIGNOFF_FAST ?= lock,design,bench,mutants
 .PHONY: signoff-fast-brotli_engine signoff-fast-brotli_encoder
 signoff-fast-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FAST) --out $(BUILD)/signoff/fast_$*
@@ -79,9 +83,10 @@ signoff-early-brotli_encoder: $(BUILD)/brotli_encoder/3_place.def
 # Continuous integration
 .PHONY: ci
 ci: model-test
+	$(MAKE) four-state
 	$(MAKE) signoff-fast-brotli_engine signoff-fast-brotli_encoder
-	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-views
-	$(MAKE) brotli_encoder-place
+	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-equiv brotli_engine-views
+	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-equiv
 	$(MAKE) signoff-early-brotli_engine signoff-early-brotli_encoder
 	@echo "ci: every step passed"
 

@@ -23,16 +23,50 @@ proc microns {value} {
     return [expr {double($value) / $dbu}]
 }
 
-# Targets
-# Above 70% the SRAM channels stop routing. Below 45% the outline has grown
-# past what the SRAM row and the 40 um band need.
-set utilization_range {45.0 70.0}
-set halo 2.16
-set least_channel 14.0
-set chain_count 16
-set chain_limit 800
-set top_signal_layer M6
+# Targets of each level
+# Engine: above 70% the SRAM channels stop routing, and below 45% the outline
+# has grown past what the SRAM row and the 40 um band need.
+# Top: the engines and banks fill 72% of the core. Below 70% the outline has
+# grown past them, and above 85% the strips and channels are too full for the
+# port registers and the trunk buffers.
+set design [$block getName]
 set scan_skip $::env(SCAN_SKIP)
+set chain_limit 800
+switch $design {
+    brotli_engine {
+        set utilization_range {45.0 70.0}
+        set halo 2.16
+        set least_channel 14.0
+        set first_chain 0
+        set chain_count 16
+        set top_signal_layer M6
+        set sides {
+            in_* west rst_n west cfg_* west mbist_en west test_mode west scan_en west scan_in* west
+            stage_* east stat_* east mbist_done east mbist_fail* east scan_out* east clk south
+        }
+    }
+    brotli_encoder {
+        set utilization_range {70.0 85.0}
+        set halo 1.08
+        set most_engine_channel 12.0
+        set outline_ratio 1.3
+        set ratio_tolerance 0.01
+        set first_chain 64
+        set chain_count 12
+        set passed_chains 64
+        set top_signal_layer M7
+        set sides {
+            s_axis_* west clk west rst_n west
+            m_axis_* east
+            s_axil_* south axil_* south test_mode south scan_en south scan_in* south scan_out* south mbist_* south
+        }
+    }
+    default {
+        puts "check: FAIL no targets for $design"
+        exit 1
+    }
+}
+puts "check: $design"
 
 # Check the utilization
 set used 0.0
@@ -56,62 +90,125 @@ if {$utilization < $least || $utilization > $most} {
 # The pins are on the west edge of an R0 macro and on the east edge of an MY
 # macro. The nearest macro beside the pin edge must face it with the opposite
 # orientation, across a channel of at least 14 um.
-set facing 0
-foreach inst $macros {
-    set box [$inst getBBox]
-    set orient [$inst getOrient]
-    if {$orient ni {R0 MY}} {
-        fail "[$inst getName] is $orient, not R0 or MY"
-        continue
-    }
-
-    # Stand on the south edge or on another SRAM
-    if {[$box yMin] - [$core yMin] > 0.1 * $dbu} {
-        set below 0
-        foreach other $macros {
-            set other_box [$other getBBox]
-            if {$other ne $inst && [$other_box yMax] <= [$box yMin]
-                && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
-                set below 1
-            }
-        }
-        if {!$below} {
-            fail "[$inst getName] stands off the south edge"
-        }
-    }
-
-    # Find the neighbour on the pin side
-    set partner ""
-    set gap 1e9
-    foreach other $macros {
-        set other_box [$other getBBox]
-        if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+if {$design eq "brotli_engine"} {
+    set facing 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MY}} {
+            fail "[$inst getName] is $orient, not R0 or MY"
             continue
         }
-        if {$orient eq "R0"} {
-            set distance [expr {[$box xMin] - [$other_box xMax]}]
-        } else {
-            set distance [expr {[$other_box xMin] - [$box xMax]}]
+
+        # Stand on the south edge or on another SRAM
+        if {[$box yMin] - [$core yMin] > 0.1 * $dbu} {
+            set below 0
+            foreach other $macros {
+                set other_box [$other getBBox]
+                if {$other ne $inst && [$other_box yMax] <= [$box yMin]
+                    && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+                    set below 1
+                }
+            }
+            if {!$below} {
+                fail "[$inst getName] stands off the south edge"
+            }
         }
-        if {$distance >= 0 && $distance < $gap} {
-            set gap $distance
-            set partner $other
+
+        # Find the neighbour on the pin side
+        set partner ""
+        set gap 1e9
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+                continue
+            }
+            if {$orient eq "R0"} {
+                set distance [expr {[$box xMin] - [$other_box xMax]}]
+            } else {
+                set distance [expr {[$other_box xMin] - [$box xMax]}]
+            }
+            if {$distance >= 0 && $distance < $gap} {
+                set gap $distance
+                set partner $other
+            }
+        }
+        set wanted [expr {$orient eq "R0" ? "MY" : "R0"}]
+        if {$partner eq ""} {
+            fail "[$inst getName] ($orient) has no SRAM facing its pins"
+        } elseif {[$partner getOrient] ne $wanted} {
+            fail "[$inst getName] ($orient) faces [$partner getName] ([$partner getOrient]), not an $wanted macro"
+        } elseif {[microns $gap] < $least_channel} {
+            fail [format "%s faces %s across %.1f um" [$inst getName] [$partner getName] [microns $gap]]
+        } else {
+            incr facing
         }
     }
-    set wanted [expr {$orient eq "R0" ? "MY" : "R0"}]
-    if {$partner eq ""} {
-        fail "[$inst getName] ($orient) has no SRAM facing its pins"
-    } elseif {[$partner getOrient] ne $wanted} {
-        fail "[$inst getName] ($orient) faces [$partner getName] ([$partner getOrient]), not an $wanted macro"
-    } elseif {[microns $gap] < $least_channel} {
-        fail [format "%s faces %s across %.1f um" [$inst getName] [$partner getName] [microns $gap]]
+    puts "check: [llength $macros] SRAMs, $facing facing a partner"
+}
+
+# Check the engines, banks and outline of the top
+# Engines 1 and 3 are mirrored about the x axis and the others stand in R0.
+# Each engine's four banks follow its orientation, with slots 1 and 3 turned
+# to face their neighbours.
+if {$design eq "brotli_encoder"} {
+    set engines {}
+    set banks 0
+    set turned 0
+    foreach inst $macros {
+        set name [$inst getName]
+        set orient [$inst getOrient]
+        if {[regexp {^u_engine([0-9])$} $name -> engine]} {
+            set wanted [expr {$engine % 2 ? "MX" : "R0"}]
+            lappend engines [list $inst [[$inst getBBox] yMin]]
+        } elseif {[regexp {staging\\?\[([0-9]+)\\?\]} $name -> bank]} {
+            set slot [expr {$bank % 4}]
+            set wanted [lindex [expr {($bank / 4) % 2 ? {MX R180 MX R180} : {R0 MY R0 MY}}] $slot]
+            incr banks
+        } else {
+            fail "$name is neither an engine nor a staging bank"
+            continue
+        }
+        if {$orient ne $wanted} {
+            fail "$name is $orient, not $wanted"
+            incr turned
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "$name reaches outside the core"
+        }
+    }
+    if {[llength $engines] != 4 || $banks != 16} {
+        fail "[llength $engines] engines and $banks banks, not 4 and 16"
+    } elseif {$turned == 0} {
+        puts "check: 4 engines and 16 banks in their orientations"
+    }
+
+    # Check the channels between the engines
+    set previous ""
+    foreach item [lsort -integer -index 1 $engines] {
+        set inst [lindex $item 0]
+        if {$previous ne ""} {
+            set gap [microns [expr {[[$inst getBBox] yMin] - [[$previous getBBox] yMax]}]]
+            if {$gap < 0 || $gap > $most_engine_channel} {
+                fail [format "channel of %.2f um between %s and %s" $gap [$previous getName] [$inst getName]]
+            } else {
+                puts [format "check: channel of %.2f um between %s and %s" $gap [$previous getName] [$inst getName]]
+            }
+        }
+        set previous $inst
+    }
+
+    # Check the outline ratio
+    set ratio [expr {double([$die dy]) / [$die dx]}]
+    if {abs($ratio / $outline_ratio - 1.0) > $ratio_tolerance} {
+        fail [format "outline ratio %.4f, not %.2f within %.0f%%" $ratio $outline_ratio [expr {100 * $ratio_tolerance}]]
     } else {
-        incr facing
+        puts [format "check: outline %.2f x %.2f um, ratio %.4f" [microns [$die dx]] [microns [$die dy]] $ratio]
     }
 }
-puts "check: [llength $macros] SRAMs, $facing facing a partner"
 
-# Check the keep-outs around the SRAMs
+# Check the keep-outs around the macros
 set intruders 0
 foreach inst $macros {
     set box [$inst getBBox]
@@ -131,7 +228,7 @@ foreach inst $macros {
     }
 }
 if {$intruders == 0} {
-    puts "check: halos of $halo um clear"
+    puts "check: halos of $halo um around [llength $macros] macros clear"
 } elseif {$intruders > 5} {
     fail "[expr {$intruders - 5}] more cells inside halos"
 }
@@ -145,10 +242,6 @@ proc side {bterm} {
     if {[$box yMin] <= [$die yMin]} { return south }
     if {[$box yMax] >= [$die yMax]} { return north }
     return inside
-}
-set sides {
-    in_* west rst_n west cfg_* west mbist_en west test_mode west scan_en west scan_in* west
-    stage_* east stat_* east mbist_done east mbist_fail* east scan_out* east clk south
 }
 set misplaced 0
 foreach bterm [$block getBTerms] {
@@ -187,36 +280,38 @@ if {$misplaced == 0} {
 # Engines 1 and 3 stand mirrored about the x axis in the top. Pins of one
 # layer, all on its tracks, land on the top's tracks in both orientations,
 # while M4 and M6 pitches cannot both fit the mirrored height.
-set side_layers [dict create]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND} || [side $bterm] ni {west east}} {
-        continue
-    }
-    foreach pin [$bterm getBPins] {
-        foreach box [$pin getBoxes] {
-            dict lappend side_layers [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+if {$design eq "brotli_engine"} {
+    set side_layers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [side $bterm] ni {west east}} {
+            continue
         }
-    }
-}
-if {[dict size $side_layers] != 1} {
-    fail "west and east pins on [dict size $side_layers] layers: [dict keys $side_layers]"
-} else {
-    dict for {layer_name positions} $side_layers {
-        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-        set tracks [dict create]
-        foreach y [$grid getGridY] {
-            dict set tracks $y 1
-        }
-        set off_track 0
-        foreach y $positions {
-            if {![dict exists $tracks $y]} {
-                incr off_track
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                dict lappend side_layers [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]
             }
         }
-        if {$off_track} {
-            fail "$off_track west and east pins off the $layer_name tracks"
-        } else {
-            puts "check: [llength $positions] west and east pins on $layer_name tracks"
+    }
+    if {[dict size $side_layers] != 1} {
+        fail "west and east pins on [dict size $side_layers] layers: [dict keys $side_layers]"
+    } else {
+        dict for {layer_name positions} $side_layers {
+            set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+            set tracks [dict create]
+            foreach y [$grid getGridY] {
+                dict set tracks $y 1
+            }
+            set off_track 0
+            foreach y $positions {
+                if {![dict exists $tracks $y]} {
+                    incr off_track
+                }
+            }
+            if {$off_track} {
+                fail "$off_track west and east pins off the $layer_name tracks"
+            } else {
+                puts "check: [llength $positions] west and east pins on $layer_name tracks"
+            }
         }
     }
 }
@@ -308,7 +403,8 @@ source $::env(COMMON_DIR)/scan.tcl
 array set visited {}
 set roots [dict create]
 set chains 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+set last_chain [expr {$first_chain + $chain_count - 1}]
+for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         fail "no net on scan_in\[$chain\]"
@@ -332,6 +428,49 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 }
+# Check that the engines' chains pass to their pins, across port buffers
+if {$design eq "brotli_encoder"} {
+    set passed 0
+    for {set chain 0} {$chain < $passed_chains} {incr chain} {
+        foreach bus {scan_in scan_out} {
+            set port [$block findBTerm "$bus\[$chain\]"]
+            set engine_pin "$bus\[[expr {$chain % 16}]\]"
+            set reached 0
+            set pending [expr {$port eq "NULL" ? {} : [list [$port getNet]]}]
+            set seen {}
+            while {[llength $pending]} {
+                set net [lindex $pending 0]
+                set pending [lrange $pending 1 end]
+                if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                    continue
+                }
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock]} {
+                        if {[[$iterm getMTerm] getName] eq $engine_pin
+                            && [string match u_engine[expr {$chain / 16}] [$inst getName]]} {
+                            set reached 1
+                        }
+                    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other isInputSignal] || [$other isOutputSignal]} {
+                                lappend pending [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            if {$reached} {
+                incr passed
+            } else {
+                fail "$bus\[$chain\] reaches no engine scan pin"
+            }
+        }
+    }
+    puts "check: $passed engine scan ports on engine pins"
+}
+
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {

@@ -19,3 +19,5 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 019,brotli_encoder,n/a,place,-92.3,-1032.3,32.4,n/a,n/a,n/a,n/a,n/a,67689,8911.0,n/a,019_top_port_timing.rst
 020,brotli_encoder,n/a,place,40.0,0.0,19.2,n/a,n/a,n/a,n/a,n/a,69815,9179.8,n/a,019_top_port_timing.rst
 021,brotli_encoder,n/a,place,30.4,0.0,26.7,n/a,n/a,n/a,n/a,n/a,72235,9468.5,n/a,019_top_port_timing.rst
+022,brotli_encoder,39376,place,5.8,0.0,30.4,n/a,n/a,n/a,458.3 x 596.4,75.6,70275,9224.4,7.9,022_top_scan_chains.rst
+023,brotli_encoder,39376,place,3.5,0.0,26.9,n/a,n/a,n/a,458.3 x 596.4,75.7,71222,9347.3,8.6,022_top_scan_chains.rst

@@ -1,6 +1,7 @@
 # Top placement
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(COMMON_DIR)/scan.tcl
 source $::env(COMMON_DIR)/reports.tcl
 
 set results $::env(RESULTS)
@@ -18,6 +19,12 @@ check_setup -verbose
 puts "place: global placement"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Stitch the top's scan chains by location
+# Chains 0 to 63 pass straight to the engines, so the top's own flops take
+# chains 64 to 75.
+stitch_scan_chains 64 12 800 scan_in scan_out $::env(SCAN_SKIP)
+write_scan_chains $reports/scan_chains.txt
+
 # Buffer the ports and repair slew, load and fanout
 # test_mode and scan_en are constant in the functional mode, which would
 # leave their nets unbuffered, yet each reaches every clock gate or scan
@@ -29,6 +36,36 @@ unset_case_analysis $test_controls
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_controls
+
+# Report the scan enable tree
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set buffers 0
+set loads 0
+set widest 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr fanout
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            incr loads
+            continue
+        }
+        incr buffers
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+}
+puts "place: scan_en reaches $loads pins through $buffers buffers, fanout at most $widest"
 
 # Legalize
 detailed_placement

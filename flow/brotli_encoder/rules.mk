@@ -69,7 +69,7 @@ $(TOP)-power_grid: $(TOP_BUILD)/2_power_grid.odb
 .PHONY: $(TOP)-power_grid
 
 # Placement
-$(eval $(call top_stage,3_place,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/2_power_grid.odb flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/2_power_grid.odb REPORTS=$(TOP_BUILD)/reports PLACE_DENSITY=$(TOP_PLACE_DENSITY)))
+$(eval $(call top_stage,3_place,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/2_power_grid.odb flow/common/scan.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/2_power_grid.odb REPORTS=$(TOP_BUILD)/reports PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_SKIP="$(TOP_SCAN_SKIP)"))
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb
 
@@ -80,7 +80,7 @@ $(TOP)-place: $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/3_place.def flow/common/picture.tcl
 	@echo "picture: $@"
 	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-	DEF=$< IMAGE=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	DEF=$< IMAGE=$@ WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
@@ -94,3 +94,42 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/2_power_grid.odb $(TOP_FLOW)/bump_
 	  || { tail -20 $(TOP_BUILD)/bump_sources.log; exit 1; }
 
 $(TOP)-place: $(TOP_BUILD)/power_sources.toml
+
+# Floorplan and scan check of the placed top
+TOP_CHECK_DEF ?= $(TOP_BUILD)/3_place.def
+TOP_CHECK_LOG ?= $(TOP_BUILD)/check_floorplan.log
+$(TOP)-check: $(TOP_CHECK_DEF)
+	@echo "check: $(TOP_CHECK_DEF)"
+	@status=0; \
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	DEF=$(TOP_CHECK_DEF) FLOW_DIR=$(TOP_FLOW) COMMON_DIR=flow/common SCAN_SKIP="$(TOP_SCAN_SKIP)" \
+	$(call run_layout,flow/check_floorplan.tcl,$(TOP_CHECK_LOG)) || status=$$?; \
+	grep '^check:' $(TOP_CHECK_LOG) || true; exit $$status
+.PHONY: $(TOP)-check
+
+# Equivalence of the placed top with its RTL
+# The engines are compared at their pins. The netlist is written from the
+# placed database, scan chains included, and its copy for the check lacks
+# the scan outputs.
+brotli_encoder_EQUIV_OUT := $(TOP_BUILD)/equiv
+brotli_encoder_EQUIV_NETLIST := $(brotli_encoder_EQUIV_OUT)/in/netlist.v
+brotli_encoder_CLOCKS := clk axil_clk
+brotli_encoder_CONSTANTS := scan_en=0
+brotli_encoder_REMOVE_PORTS := scan_out
+brotli_encoder_BLACKBOXES := brotli_engine
+
+$(brotli_encoder_EQUIV_NETLIST): $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/netlist.tcl
+	@echo "netlist: $@"
+	@mkdir -p $(@D)
+	@INPUT_DB=$< NETLIST=$(TOP_BUILD)/3_place.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_encoder_REMOVE_PORTS)" \
+	$(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_BUILD)/netlist.log) \
+	  || { tail -20 $(TOP_BUILD)/netlist.log; exit 1; }
+
+$(eval $(call equivalence_rule,brotli_encoder))
+
+# Pictures for the documents
+.PHONY: pictures
+pictures: $(TOP_BUILD)/reports/3_place.png $(ENGINE_BUILD)/reports/3_place.png
+	@mkdir -p doc/images
+	cp $(TOP_BUILD)/reports/3_place.png doc/images/top_place.png
+	cp $(ENGINE_BUILD)/reports/3_place.png doc/images/engine_place.png

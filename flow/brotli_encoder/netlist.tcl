@@ -1,0 +1,26 @@
+# Top netlist
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+
+# Write the placed netlist with its scan chains
+write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)
+puts "netlist: wrote $::env(NETLIST)"
+
+# Write a copy without the scan outputs
+# The RTL ties the top's own chain outputs low while the netlist drives them
+# from its chains, so the equivalence check compares no scan output.
+set removed 0
+foreach port $::env(REMOVE_PORTS) {
+    foreach bterm [$block getBTerms] {
+        if {[string match $port [$bterm getName]] || [string match "$port\\\[*" [$bterm getName]]} {
+            odb::dbBTerm_destroy $bterm
+            incr removed
+        }
+    }
+}
+if {$removed == 0} {
+    error "netlist: no port matches $::env(REMOVE_PORTS)"
+}
+write_verilog -remove_cells {TAPCELL*} $::env(EQUIVALENCE_NETLIST)
+puts "netlist: wrote $::env(EQUIVALENCE_NETLIST) without $removed ports"
