@@ -70,7 +70,7 @@ model-test:
 # Sign-off checks that need only the sources
 SIGNOFF_FAST ?= lock,design,bench,mutants
 .PHONY: signoff-fast-brotli_engine signoff-fast-brotli_encoder
-signoff-fast-%:
+signoff-fast-brotli_engine signoff-fast-brotli_encoder: signoff-fast-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FAST) --out $(BUILD)/signoff/fast_$*
 
 # Early sign-off on the placed databases
