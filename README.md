@@ -12,7 +12,7 @@ context-modeled codes from per-lane SRAMs.
 AXI4-Lite at half the core clock configures the block.
 The chip carries two such blocks.
 
-![The top level after placement: four engines stacked south to north, the staging banks in the east strip](doc/images/top_place.png)
+![The top level after placement (run 023, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
 
 **The design is not signed off.** It has been synthesized and placed at full
 size at both levels; clock trees, routing, GDS and a whole sign-off run are
@@ -22,17 +22,17 @@ still to come, and `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine WNS +33.6 ps at placement; top WNS -51.8 ps at placement | runs 006, 018 |
-| Hold uncertainty, ideal clocks | 10 ps | engine +23.0 ps, top +32.6 ps at placement | runs 006, 018 |
-| Cells, engine | 67,000 planned (134,000 ceiling) | 42,285 synthesized, 48,041 placed | runs 004, 006 |
-| Cells, top's own | 30,000 planned (60,000 ceiling) | 39,254 synthesized | run 016 |
+| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine WNS +40.5 ps, top WNS +3.5 ps, both at placement with ideal clocks | runs 008, 023 |
+| Hold uncertainty, ideal clocks | 10 ps | engine +23.7 ps, top +26.9 ps at placement | runs 008, 023 |
+| Cells, engine | 67,000 planned (134,000 ceiling) | 42,828 synthesized, 48,881 placed | run 008 |
+| Cells, top's own | 30,000 planned (60,000 ceiling) | 39,254 synthesized, 71,222 placed | runs 016, 023 |
 | SRAMs | 88 | 88 (18 an engine at six lanes, 16 banks) | run 006 |
-| SLVT share | at most 35% | engine 4.7%, top 6.3% at placement | runs 006, 018 |
-| Engine utilization at start | 62% | 48.8% (52.0% placed) | run 006 |
-| Outline | 1.3:1 portrait | 460.5 x 598.6 um (1.30) | run 018 |
-| Channels between engines | at most 12 um | 10 um | run 018 |
-| Scan chains | at most 800 flops | engine 16 of at most 636 | run 006 |
-| Throughput N/M | at most 1.0 | not measured yet (bench fails on data) | |
+| SLVT share | at most 35% | engine 7.9% at placement, top 3.0% at synthesis | runs 008, 016 |
+| Engine utilization at start | 62% | 48.8% (52.3% placed); missed, see the plan | run 008 |
+| Outline | 1.3:1 portrait | 460.5 x 598.6 um (1.30) | run 023 |
+| Channels between engines | at most 12 um | 9.96 to 10.06 um | run 023 |
+| Scan chains | at most 800 flops | engine 16 of at most 641; top 11 of at most 756 on clk and 1 of 81 on axil_clk | runs 007, 023 |
+| Throughput N/M | at most 1.0 | 2,728 / 2,772 = 0.984 | bench `test=workload,seed=9` |
 | Clock insertion and skew | 650 ps, 120 ps | no clock tree yet | |
 | Static IR drop | 1.68% top, 0.72% engine, 1.6% at clock cells | not run yet | |
 
@@ -40,7 +40,7 @@ still to come, and `signoff/pending` lists every known miss.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model decode test, sign-off's lock, design and bench checks at both levels, both levels' flow through placement, the engine's floorplan check and `signoff run --early` on both placed layouts |
+| `make ci` | The test command: the model's decode test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, both levels' flow through placement with their floorplan checks and equivalence proofs, and `signoff run --early` on both placed layouts |
 | `make brotli_engine-place` | Engine from synthesis through placement |
 | `make brotli_encoder-place` | Top level through placement (builds the engine's views first) |
 | `make model-test` | The reference model's decode test |
