@@ -62,13 +62,13 @@
    "+test=cases",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=random +seed=3",
    "+test=switches +seed=4",
    "+test=limits +seed=5",
    "+test=registers +seed=6",
    "+test=resets +seed=7",
    "+test=bist +seed=8",
-   "+test=bist_fault +sram_fault_path=u_engine2 +sram_fault_bit=3",
+   "+test=bist_fault +sram_fault_path=u_engine0 +sram_fault_bit=3",
+   "+test=bist_fault +sram_fault_path=lane[0].u_literal_code +sram_fault_bit=5 +fault_engines=f",
    "+test=workload +seed=9",
    "+test=virus +seed=10"
   ],

@@ -635,7 +635,14 @@ module brotli_encoder_tb;
     stimulus.further_switch_percent = $urandom_range(30, 0);
     stimulus.command_switch_percent = $urandom_range(50, 0);
     stimulus.distance_switch_percent = $urandom_range(50, 0);
-    stimulus.random_commands($urandom_range(256, 1), $urandom_range(2048, 0));
+
+    // Now and then end the output inside the row of the last, partial header beat
+    if ($urandom_range(5, 0) == 0 && header_length % 512 != 0) begin
+      if ($urandom_range(1, 0) == 1) stimulus.random_commands(1, $urandom_range(20, 0));
+      note($sformatf("short meta-block: %0d header bits, %0d command words", header_length, stimulus.words.size()));
+    end else begin
+      stimulus.random_commands($urandom_range(256, 1), $urandom_range(2048, 0));
+    end
     stimulus.last_of_stream = last_of_stream;
     return stimulus;
   endfunction
@@ -931,6 +938,7 @@ module brotli_encoder_tb;
     bit answered;
     bit [11:0] unmapped[8] = '{12'h00C, 12'h028, 12'h02C, 12'h044, 12'h048, 12'h100, 12'h800, 12'hFFC};
     bit sent;
+    int last_engine;
 
     // Reset values
     expect_register(ID, ID_VALUE, "ID");
@@ -1012,6 +1020,52 @@ module brotli_encoder_tb;
     end
     read_register(ENCODE_CYCLES, data);
     if (data == 0) fail("ENCODE_CYCLES is 0 after traffic");
+    check_registers_after_traffic();
+
+    // Engines held by a stalled egress, then freed in order
+    note("engine order with the egress stalled");
+    egress_ready_percent = 0;
+    last_engine = 0;
+    for (int m = 0; m < 2 * ENGINES + 2; m++) begin
+      meta_block_stimulus stimulus;
+      bit [3:0] busy_before;
+      int expected_engine;
+      read_register(STATUS, data);
+      busy_before = data[3:0];
+      expected_engine = -1;
+      for (int k = ENGINES; k >= 1; k--) begin
+        if (!busy_before[(last_engine + k) % ENGINES]) expected_engine = (last_engine + k) % ENGINES;
+      end
+      if (busy_before == 4'hF) begin
+        repeat (8) @(posedge clk);
+        if (s_axis_tready !== 1'b0) fail("s_axis_tready is 1 at a first beat with every engine busy");
+        note("every engine busy, egress released");
+        egress_ready_percent = 100;
+        wait_for_drain(5000);
+        egress_ready_percent = 0;
+        read_register(STATUS, data);
+        busy_before = data[3:0];
+        expected_engine = (last_engine + 1) % ENGINES;
+      end
+      stimulus = new(1, 1, 1, $urandom_range(700, 0));
+      if (m % ENGINES == 1) stimulus.random_commands(200, 2048);
+      else stimulus.random_commands(1, 6);
+      stimulus.last_of_stream = 1'b1;
+      fork
+        send_stimulus(stimulus, sent);
+        begin
+          repeat (60) @(posedge axil_clk);
+          read_register(STATUS, data);
+          if ((data[3:0] & ~busy_before) != 4'(1 << expected_engine)) begin
+            fail($sformatf("STATUS reads %h after busy %b while meta-block %0d is received, expected engine %0d",
+                           data, busy_before, m, expected_engine));
+          end
+        end
+      join
+      last_engine = expected_engine;
+    end
+    egress_ready_percent = 100;
+    wait_for_drain(20000);
     check_registers_after_traffic();
   endtask
 
@@ -1133,6 +1187,12 @@ module brotli_encoder_tb;
       background_traffic();
       begin
         repeat ($urandom_range(900, 300)) @(posedge clk);
+
+        // Wait for egress beats in the middle of a meta-block, so the stitcher is reading rows
+        while (!(egress_beats > 0 && m_axis_tvalid === 1'b1 && scoreboard.pending.size() > 2048)) @(posedge clk);
+        repeat ($urandom_range(3, 0)) @(posedge clk);
+        note($sformatf("rst_n asserted after egress beat %0d, %0d bits still expected", egress_beats,
+                       scoreboard.pending.size()));
         fork
           reset_clk_domain(period_ns * $urandom_range(100, 1) / 101.0);
           begin
@@ -1244,12 +1304,15 @@ module brotli_encoder_tb;
   task automatic test_bist(bit fault_expected);
     string fault_path;
     int fault_engine;
+    int fault_mask;
+    bit [3:0] fault_engines;
     bit [31:0] data;
     int waited;
     bit sent;
     realtime phase;
 
     fault_engine = -1;
+    fault_engines = '0;
     if (fault_expected) begin
       if (!$value$plusargs("sram_fault_path=%s", fault_path)) begin
         fail("bist_fault needs +sram_fault_path and +sram_fault_bit");
@@ -1258,12 +1321,16 @@ module brotli_encoder_tb;
       for (int i = 0; i + 9 <= fault_path.len(); i++) begin
         if (fault_path.substr(i, i + 7) == "u_engine") fault_engine = fault_path.substr(i + 8, i + 8).atoi();
       end
+      if (fault_engine >= 0) fault_engines = 4'(1 << fault_engine);
+
+      // A path that names an engine memory but no engine gives the engines it matches as a mask
+      if ($value$plusargs("fault_engines=%h", fault_mask)) fault_engines = 4'(fault_mask);
       note($sformatf("fault in memories under %s, expected in %s", fault_path,
-                     (fault_engine >= 0) ? $sformatf("BIST_FAIL_E%0d", fault_engine) : "BIST_FAIL_TOP"));
+                     (fault_engines != 0) ? $sformatf("BIST_FAIL_E of engines %b", fault_engines) : "BIST_FAIL_TOP"));
     end
 
-    // Fill the memories with traffic first
-    begin
+    // Fill the memories with traffic first, unless a stuck bit would corrupt it
+    if (!fault_expected) begin
       meta_block_stimulus stimulus;
       stimulus = random_meta_block(1'b1);
       send_stimulus(stimulus, sent);
@@ -1296,11 +1363,11 @@ module brotli_encoder_tb;
     for (int e = 0; e < ENGINES; e++) begin
       read_register(BIST_FAIL_ENGINE + 12'(4 * e), data);
       if (data >> BIST_BITS != 0) fail($sformatf("BIST_FAIL_E%0d reads %h, beyond its %0d memories", e, data, BIST_BITS));
-      if ((data != 0) != (e == fault_engine)) fail($sformatf("BIST_FAIL_E%0d reads %h", e, data));
+      if ((data != 0) != fault_engines[e]) fail($sformatf("BIST_FAIL_E%0d reads %h", e, data));
       if (data != 0) note($sformatf("BIST_FAIL_E%0d reads %h", e, data));
     end
     read_register(BIST_FAIL_TOP, data);
-    if (data >> 16 != 0 || (data != 0) != (fault_expected && fault_engine < 0)) begin
+    if (data >> 16 != 0 || (data != 0) != (fault_expected && fault_engines == 0)) begin
       fail($sformatf("BIST_FAIL_TOP reads %h", data));
     end
 

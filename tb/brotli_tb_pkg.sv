@@ -617,6 +617,14 @@ package brotli_tb_pkg;
         word[117:116] = 2'(random_type(2));
         word[126:118] = 9'(random_count(511));
       end
+
+      // Fill the position and type of an absent switch, which a length of 0 makes meaningless
+      if (word[104:93] == 0) begin
+        word[89:79] = 11'($urandom_range((run < 2047) ? run + 1 : 2047, 0));
+        word[92:90] = 3'($urandom);
+      end
+      if (word[115:107] == 0) word[106:105] = 2'($urandom);
+      if (word[126:118] == 0) word[117:116] = 2'($urandom);
       words.push_back(word);
 
       // Further switch words
