@@ -21,3 +21,7 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 021,brotli_encoder,n/a,place,30.4,0.0,26.7,n/a,n/a,n/a,n/a,n/a,72235,9468.5,n/a,019_top_port_timing.rst
 022,brotli_encoder,39376,place,5.8,0.0,30.4,n/a,n/a,n/a,458.3 x 596.4,75.6,70275,9224.4,7.9,022_top_scan_chains.rst
 023,brotli_encoder,39376,place,3.5,0.0,26.9,n/a,n/a,n/a,458.3 x 596.4,75.7,71222,9347.3,8.6,022_top_scan_chains.rst
+030,brotli_engine,42828,route,-21.7,-103.9,10.7,140,0,0,317.1 x 134.5,52.8,50895,7621.1,4.2,030_engine_route.rst
+031,brotli_engine,42828,route,40.2,0.0,21.2,435,0,0,317.1 x 134.5,52.7,49589,7580.2,5.8,030_engine_route.rst
+032,brotli_engine,42828,route,22.2,0.0,20.5,92,0,0,317.1 x 134.5,52.5,48980,7488.8,4.4,030_engine_route.rst
+033,brotli_engine,42828,route,36.9,0.0,25.9,99,0,0,317.1 x 134.5,52.7,49824,7590.4,5.4,030_engine_route.rst

@@ -71,6 +71,20 @@ $(ENGINE_BUILD)/3_place.def: $(ENGINE_BUILD)/3_place.odb
 brotli_engine-place: $(ENGINE_BUILD)/3_place.odb
 .PHONY: brotli_engine-place
 
+# Clock tree
+$(eval $(call engine_stage,4_clock,$(ENGINE_FLOW)/clock.tcl,$(ENGINE_BUILD)/3_place.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/3_place.odb REPORTS=$(ENGINE_BUILD)/reports))
+
+brotli_engine-clock: $(ENGINE_BUILD)/4_clock.odb
+.PHONY: brotli_engine-clock
+
+# Routing
+$(eval $(call engine_stage,5_route,$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/4_clock.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/4_clock.odb REPORTS=$(ENGINE_BUILD)/reports RCX_RULES=$(RCX_RULES)))
+
+$(ENGINE_BUILD)/5_route.def: $(ENGINE_BUILD)/5_route.odb
+
+brotli_engine-route: $(ENGINE_BUILD)/5_route.odb
+.PHONY: brotli_engine-route
+
 # Picture of the placed engine
 $(ENGINE_BUILD)/reports/3_place.png: $(ENGINE_BUILD)/3_place.def flow/common/picture.tcl
 	@echo "picture: $@"
