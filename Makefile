@@ -47,8 +47,10 @@ help:
 	@echo "make brotli_engine-synth      engine synthesis only"
 	@echo "make brotli_engine-place      engine from synthesis through placement, with its picture"
 	@echo "make brotli_engine-check      floorplan and scan check of the placed engine"
+	@echo "make brotli_engine-clock      engine clock tree and timing repair"
+	@echo "make brotli_engine-route      engine global and detailed routing"
 	@echo "make brotli_engine-views      engine abstract and timing views for the top"
-	@echo "make brotli_engine-equiv      equivalence of the placed engine with its RTL"
+	@echo "make brotli_engine-equiv      equivalence of the routed engine with its RTL"
 	@echo "make brotli_encoder-place     top level through placement, with its picture"
 	@echo "make brotli_encoder-check     floorplan and scan check of the placed top"
 	@echo "make brotli_encoder-equiv     equivalence of the placed top with its RTL"
@@ -85,7 +87,7 @@ signoff-early-brotli_encoder: $(BUILD)/brotli_encoder/3_place.def
 ci: model-test
 	$(MAKE) four-state
 	$(MAKE) signoff-fast-brotli_engine signoff-fast-brotli_encoder
-	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-equiv brotli_engine-views
+	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-route brotli_engine-equiv brotli_engine-views
 	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-equiv
 	$(MAKE) signoff-early-brotli_engine signoff-early-brotli_encoder
 	@echo "ci: every step passed"

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/brotli_engine/synth/netlist.v"
-def = "build/brotli_engine/3_place.def"
+def = "build/brotli_engine/5_route.def"
 gds = "build/brotli_engine/final.gds"
 
 # Modes

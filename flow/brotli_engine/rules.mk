@@ -146,10 +146,11 @@ brotli_engine_CLOCKS := clk
 brotli_engine_CONSTANTS := scan_en=0
 brotli_engine_REMOVE_PORTS := scan_out
 
-$(brotli_engine_EQUIV_NETLIST): $(ENGINE_BUILD)/3_place.odb $(ENGINE_FLOW)/netlist.tcl
+# Prove the flow's last netlist, the routed one
+$(brotli_engine_EQUIV_NETLIST): $(ENGINE_BUILD)/5_route.odb $(ENGINE_FLOW)/netlist.tcl
 	@echo "netlist: $@"
 	@mkdir -p $(@D)
-	@INPUT_DB=$< NETLIST=$(ENGINE_BUILD)/3_place.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_engine_REMOVE_PORTS)" \
+	@INPUT_DB=$< NETLIST=$(ENGINE_BUILD)/5_route.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_engine_REMOVE_PORTS)" \
 	$(call run_layout,$(ENGINE_FLOW)/netlist.tcl,$(ENGINE_BUILD)/netlist.log) \
 	  || { tail -20 $(ENGINE_BUILD)/netlist.log; exit 1; }
 
