@@ -54,12 +54,19 @@ help:
 	@echo "make brotli_encoder-place     top level through placement, with its picture"
 	@echo "make brotli_encoder-check     floorplan and scan check of the placed top"
 	@echo "make brotli_encoder-equiv     equivalence of the placed top with its RTL"
+	@echo "make scan-shift               scan shift through the chains of both placed netlists"
 	@echo "make pictures                 copy both placement pictures into doc/images"
 	@echo "THREADS=$(THREADS) BUILD=$(BUILD)"
 
 include tools/tools.mk
 include flow/brotli_engine/rules.mk
 include flow/brotli_encoder/rules.mk
+
+# Scan shift through the chains of the placed netlists
+# Each equivalence netlist rule also writes the full netlist with its scan outputs.
+.PHONY: scan-shift
+scan-shift: $(brotli_engine_EQUIV_NETLIST) $(brotli_encoder_EQUIV_NETLIST)
+	BUILD=$(BUILD) THREADS=4 tests/scan/run.sh engine top faults
 
 # Reference model
 .PHONY: model-test

@@ -78,6 +78,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Power window over the virus run
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=10"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
