@@ -33,6 +33,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 4000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+
+# Inputs from the top's registers and scan port buffers
+# Every engine input comes from a register or a scan port buffer of the top,
+# as in the functional mode, so it leaves at least 20 ps after the clock.
+set_input_delay {*}$outside -min 20 $data_inputs
+
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -81,12 +81,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Repair setup and hold
-# The session loads only the slow Liberty, so hold is repaired there with a
-# 20 ps margin that is kept for the fast corner.
+# The session holds the slow and the fast corner, and the 10 ps of hold
+# margin cover the change from estimated to extracted wires.
 puts "clock: repair timing"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

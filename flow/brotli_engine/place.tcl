@@ -21,13 +21,21 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 stitch_scan_chains 0 16 800 scan_in scan_out $::env(SCAN_SKIP)
 write_scan_chains $reports/scan_chains.txt
 
+# Buffer the scan enable
+# scan_en reaches every scan flop. Repair alone built sixteen levels of small
+# inverters on it, which broke the slow corner's slew limit at the far pins.
+buffer_scan_enable scan_en 24 6 BUFx8_ASAP7_75t_R
+
 # Buffer the ports and repair slew, load and fanout
-# scan_en is held by case analysis in the functional mode, so its net is only
-# buffered with -case_ports.
+# Test inputs are held by case analysis in the functional mode, so their nets
+# are only buffered with -case_ports. The scan enable's is lifted for these
+# steps, so that its tree's nets are repaired for slew like any other net.
 puts "place: repair design"
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 detailed_placement

@@ -29,7 +29,7 @@ puts "route: repair timing"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 

@@ -23,6 +23,7 @@ $(eval $(call synthesis_rule,brotli_engine))
 # Layout settings
 ENGINE_CELL_LEFS := $(foreach vt,$(ENGINE_VT),$(call cell_lef,$(vt)))
 ENGINE_LAYOUT_LIBERTY := $(foreach vt,$(ENGINE_VT),$(call cell_liberty,SS,$(vt))) $(call macro_liberty,$(SRAM_MACROS))
+ENGINE_FAST_LIBERTY := $(foreach vt,$(ENGINE_VT),$(call cell_liberty,FF,$(vt))) $(call macro_liberty,$(SRAM_MACROS))
 ENGINE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
 ENGINE_LAYOUT_ENV = FLOW_DIR=$(ENGINE_FLOW) COMMON_DIR=flow/common RESULTS=$(ENGINE_BUILD) \
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_CELL_LEFS)" MACRO_LEFS="$(call macro_lef,$(SRAM_MACROS))" \
@@ -72,13 +73,14 @@ brotli_engine-place: $(ENGINE_BUILD)/3_place.odb
 .PHONY: brotli_engine-place
 
 # Clock tree
-$(eval $(call engine_stage,4_clock,$(ENGINE_FLOW)/clock.tcl,$(ENGINE_BUILD)/3_place.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/3_place.odb REPORTS=$(ENGINE_BUILD)/reports))
+# This stage and routing load the fast corner too, for hold repair.
+$(eval $(call engine_stage,4_clock,$(ENGINE_FLOW)/clock.tcl,$(ENGINE_BUILD)/3_place.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/3_place.odb REPORTS=$(ENGINE_BUILD)/reports FAST_LIBERTY="$(ENGINE_FAST_LIBERTY)"))
 
 brotli_engine-clock: $(ENGINE_BUILD)/4_clock.odb
 .PHONY: brotli_engine-clock
 
 # Routing
-$(eval $(call engine_stage,5_route,$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/4_clock.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/4_clock.odb REPORTS=$(ENGINE_BUILD)/reports RCX_RULES=$(RCX_RULES)))
+$(eval $(call engine_stage,5_route,$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/4_clock.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/4_clock.odb REPORTS=$(ENGINE_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(ENGINE_FAST_LIBERTY)"))
 
 $(ENGINE_BUILD)/5_route.def: $(ENGINE_BUILD)/5_route.odb
 

@@ -283,3 +283,152 @@ proc write_scan_chains {file} {
     }
     close $out
 }
+
+# Buffer the scan enable by location
+# Buffers and inverters that an earlier repair put on the net are removed
+# first, and their loads, all of the port's polarity, joined to the port.
+# The loads are then split at the median of their wider extent until each
+# group has at most leaf_fanout, and each group gets a buffer at its centre.
+# The buffers are grouped the same way, level by level, by trunk_fanout,
+# which is smaller, since their wires are longer, until the port drives no
+# more than that, through one buffer beside it. The buffers are left for
+# the next legalization.
+proc buffer_scan_enable {port_name leaf_fanout trunk_fanout buffer_name} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $buffer_name]
+    if {$buffer_master eq "NULL"} {
+        error "buffer_scan_enable: no cell $buffer_name"
+    }
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL"} {
+        error "buffer_scan_enable: no port $port_name"
+    }
+    set root [$port getNet]
+
+    # Remove the old tree
+    set pending [list [list $root 0]]
+    set leaves {}
+    set old_cells {}
+    set old_nets {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net inverted
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} {
+                if {$inverted} {
+                    error "buffer_scan_enable: [$inst getName] takes $port_name inverted"
+                }
+                lappend leaves $iterm
+                continue
+            }
+            lappend old_cells $inst
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend old_nets [$output getNet]
+                lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+            }
+        }
+    }
+    foreach iterm $leaves {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    foreach inst $old_cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+        odb::dbNet_destroy $net
+    }
+    puts "scan: $port_name lost [llength $old_cells] old buffers and inverters"
+
+    # Collect the loads with their locations
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+        }
+    }
+    set total [llength $loads]
+
+    # Add one level of buffers at a time
+    set level 0
+    set buffers 0
+    set fanout $leaf_fanout
+    while {[llength $loads] > $fanout} {
+        set inputs {}
+        set index 0
+        foreach group [split_by_location $loads $fanout] {
+            set name "${port_name}_tree_${level}_${index}"
+            set net [odb::dbNet_create $block $name]
+            set inst [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+            set x 0
+            set y 0
+            foreach load $group {
+                lassign $load iterm load_x load_y
+                $iterm disconnect
+                $iterm connect $net
+                incr x $load_x
+                incr y $load_y
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm Y] connect $net
+            set input [$inst findITerm A]
+            $input connect $root
+            lappend inputs [list $input $x $y]
+            incr index
+        }
+        puts "scan: $port_name level $level has $index buffers"
+        incr buffers $index
+        set loads $inputs
+        set fanout $trunk_fanout
+        incr level
+    }
+
+    # Drive the tree from a buffer at the port
+    set box [$port getBBox]
+    set name "${port_name}_tree_root"
+    set net [odb::dbNet_create $block $name]
+    set inst [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $root
+    incr buffers
+    global_connect
+    puts "scan: $port_name reaches $total pins through $buffers buffers in $level levels"
+}
+
+# Split located items into groups of at most max_size
+# Items are lists of an object, x and y. Each split halves a group at the
+# median of its wider extent.
+proc split_by_location {items max_size} {
+    if {[llength $items] <= $max_size} {
+        return [list $items]
+    }
+    set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+    set axis 1
+    if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
+        set axis 2
+    }
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_size] \
+        [split_by_location [lrange $sorted $half end] $max_size]]
+}
