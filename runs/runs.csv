@@ -25,3 +25,6 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 031,brotli_engine,42828,route,40.2,0.0,21.2,435,0,0,317.1 x 134.5,52.7,49589,7580.2,5.8,030_engine_route.rst
 032,brotli_engine,42828,route,22.2,0.0,20.5,92,0,0,317.1 x 134.5,52.5,48980,7488.8,4.4,030_engine_route.rst
 033,brotli_engine,42828,route,36.9,0.0,25.9,99,0,0,317.1 x 134.5,52.7,49824,7590.4,5.4,030_engine_route.rst
+034,brotli_engine,42828,route,38.1,0.0,10.4,83,0,0,317.1 x 134.5,53.0,50364,7706.4,4.6,034_engine_close.rst
+050,brotli_encoder,39376,clock,-362.1,-25727.9,11.0,n/a,n/a,n/a,458.3 x 596.4,75.8,74668,9715.4,15.9,050_top_clock_route.rst
+050,brotli_encoder,39376,global_route,-367.6,-15840.8,17.8,3610,0,n/a,458.3 x 596.4,75.9,77193,9919.9,15.4,050_top_clock_route.rst

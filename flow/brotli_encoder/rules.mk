@@ -76,6 +76,22 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb
 $(TOP)-place: $(TOP_BUILD)/3_place.odb
 .PHONY: $(TOP)-place
 
+# Clock tree
+# The engine views must carry the engines' clock insertion, so they come from
+# the routed engine with propagated clocks; the stage stops on a view without.
+$(eval $(call top_stage,4_clock,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/3_place.odb $(TOP_ENGINE_LIB_SS) $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/3_place.odb REPORTS=$(TOP_BUILD)/reports))
+
+$(TOP)-clock: $(TOP_BUILD)/4_clock.odb
+.PHONY: $(TOP)-clock
+
+# Routing
+$(eval $(call top_stage,5_route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/4_clock.odb $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/4_clock.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES)))
+
+$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb
+
+$(TOP)-route: $(TOP_BUILD)/5_route.odb
+.PHONY: $(TOP)-route
+
 # Picture of the placed top
 $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/3_place.def flow/common/picture.tcl
 	@echo "picture: $@"
