@@ -14,16 +14,17 @@ The chip carries two such blocks.
 
 ![The top level after placement (run 023, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
 
-**The design is not signed off.** It has been synthesized and placed at full
-size at both levels; clock trees, routing, GDS and a whole sign-off run are
-still to come, and `signoff/pending` lists every known miss.
+**The design is not signed off.** The engine is routed with no router
+violation and has had whole sign-off runs; the top is placed, and its clock
+tree and routing stages exist but miss their budgets. Neither level has a GDS
+yet, and `signoff/pending` lists every known miss.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine WNS +40.5 ps, top WNS +3.5 ps, both at placement with ideal clocks | runs 008, 023 |
-| Hold uncertainty, ideal clocks | 10 ps | engine +23.7 ps, top +26.9 ps at placement | runs 008, 023 |
+| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +43.1 ps routed, on extracted parasitics (sign-off's slack check); top +3.5 ps at placement with ideal clocks | runs 034, 023 |
+| Hold, SS and FF | 10 ps uncertainty | engine +8.2 ps at FF routed (sign-off); top +26.9 ps at SS, ideal clocks | runs 034, 023 |
 | Cells, engine | 67,000 planned (134,000 ceiling) | 42,828 synthesized, 48,881 placed | run 008 |
 | Cells, top's own | 30,000 planned (60,000 ceiling) | 39,254 synthesized, 71,222 placed | runs 016, 023 |
 | SRAMs | 88 | 88 (18 an engine at six lanes, 16 banks) | run 006 |
@@ -33,17 +34,21 @@ still to come, and `signoff/pending` lists every known miss.
 | Channels between engines | at most 12 um | 9.96 to 10.06 um | run 023 |
 | Scan chains | at most 800 flops | engine 16 of at most 641; top 11 of at most 756 on clk and 1 of 81 on axil_clk | runs 007, 023 |
 | Throughput N/M | at most 1.0 | 2,728 / 2,772 = 0.984 | bench `test=workload,seed=9` |
-| Clock insertion and skew | 650 ps, 120 ps | no clock tree yet | |
-| Static IR drop | 1.68% top, 0.72% engine, 1.6% at clock cells | not run yet | |
+| Clock insertion and skew | 650 ps, 120 ps flat | engine alone 223 ps and 31 ps; top trial tree 398 ps to the engine pins against 230, skew 193 ps (missed) | runs 031, 050 |
+| Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 1.06% on each rail (missed), fed over its M6 pins; top not run | run 031 |
+| Power at the virus window | more than the sustained run | engine 98.9 mW (SRAMs from Liberty, an estimate) | run 031 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches; top 28 of 30 and 18 of 20 | runs 031, 040 |
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's decode test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, both levels' flow through placement with their floorplan checks and equivalence proofs, and `signoff run --early` on both placed layouts |
-| `make brotli_engine-place` | Engine from synthesis through placement |
+| `make ci` | The test command: the model's decode test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, the engine's flow through detailed routing and the top's through placement, with their floorplan checks and equivalence proofs of the last netlists, and `signoff run --early` on both placed layouts |
+| `make brotli_engine-route` | Engine from synthesis through detailed routing |
 | `make brotli_encoder-place` | Top level through placement (builds the engine's views first) |
 | `make model-test` | The reference model's decode test |
+| `make scan-shift` | Scan shift through every chain of both levels' netlists (about 10 minutes) |
+| `signoff run signoff/brotli_engine.toml` | The engine's whole sign-off run (about 12 minutes) |
 
 The required tools are the installed `signoff` command, which is the
 project's sign-off, and the team's synthesis, layout, simulation and
