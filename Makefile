@@ -55,11 +55,14 @@ help:
 	@echo "make brotli_encoder-check     floorplan and scan check of the placed top"
 	@echo "make brotli_encoder-equiv     equivalence of the placed top with its RTL"
 	@echo "make scan-shift               scan shift through the chains of both placed netlists"
+	@echo "make handoff                  the engine's GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make signoff                  every level's whole sign-off run and the project's own checks"
 	@echo "make pictures                 copy both placement pictures into doc/images"
 	@echo "THREADS=$(THREADS) BUILD=$(BUILD)"
 
 include tools/tools.mk
 include flow/brotli_engine/rules.mk
+include flow/brotli_engine/gds.mk
 include flow/brotli_encoder/rules.mk
 
 # Scan shift through the chains of the placed netlists
@@ -112,3 +115,24 @@ four-state:
 	  $(call four_state,$(BUILD)/four_state/files.f,brotli_encoder_tb,+test=$$run +seed=7 +period_ns=0.714,$(BUILD)/four_state/$$run.log); \
 	done
 	@echo "four-state: every run passed"
+
+# Hand-off views
+# The engine is routed, so its views are complete; the top's wait for its
+# routing and GDS.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/brotli_engine/final.gds brotli_engine-views brotli_engine-equiv
+	@mkdir -p $(HANDOFF)/brotli_engine
+	cp $(BUILD)/brotli_engine/final.gds $(HANDOFF)/brotli_engine/brotli_engine.gds
+	cp $(BUILD)/brotli_engine/views/brotli_engine.lef $(BUILD)/brotli_engine/views/brotli_engine_*.lib $(HANDOFF)/brotli_engine/
+	cp $(BUILD)/brotli_engine/5_route.v $(HANDOFF)/brotli_engine/brotli_engine.v
+	cp $(BUILD)/brotli_engine/5_route.spef $(HANDOFF)/brotli_engine/brotli_engine.spef
+	cp constraints/brotli_engine/*.sdc $(HANDOFF)/brotli_engine/
+	@echo "handoff: engine views in $(HANDOFF)/brotli_engine"
+
+# Whole sign-off, outside CI
+.PHONY: signoff
+signoff: handoff brotli_encoder-equiv scan-shift four-state
+	signoff run signoff/brotli_engine.toml --out $(BUILD)/signoff/brotli_engine
+	signoff run signoff/brotli_encoder.toml --out $(BUILD)/signoff/brotli_encoder
+

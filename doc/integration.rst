@@ -5,7 +5,10 @@ The block is a hard macro, ``brotli_encoder``, placed twice on the chip.
 It has fixed pins, its own power grid up to M9 and its own bumps, and it is
 delivered as GDS, a LEF abstract, Liberty timing views, a netlist, SPEF and
 the SDC of each mode.
-``make handoff`` builds these views from a clean checkout.
+``make handoff`` builds these views from a clean checkout into
+``build/handoff``.
+At present it builds them for the engine, which is routed; the top's views
+follow once the top is routed.
 
 Placement and pins
 ------------------
