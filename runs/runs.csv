@@ -28,3 +28,4 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 034,brotli_engine,42828,route,38.1,0.0,10.4,83,0,0,317.1 x 134.5,53.0,50364,7706.4,4.6,034_engine_close.rst
 050,brotli_encoder,39376,clock,-362.1,-25727.9,11.0,n/a,n/a,n/a,458.3 x 596.4,75.8,74668,9715.4,15.9,050_top_clock_route.rst
 050,brotli_encoder,39376,global_route,-367.6,-15840.8,17.8,3610,0,n/a,458.3 x 596.4,75.9,77193,9919.9,15.4,050_top_clock_route.rst
+060,brotli_engine,42828,route,36.6,0.0,8.4,107,0,0,317.1 x 134.5,52.9,50002,7646.0,5.5,060_engine_ir_drop.rst

@@ -26,34 +26,96 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # Find the dense stretches
-# These are the literal-code SRAMs and the strip east of the last SRAM column.
+# These are the literal-code SRAMs and the strip east of the last SRAM column,
+# at twice the common density, and the context-map SRAMs at four times. Each
+# context-map SRAM draws as much as a literal-code SRAM from a sixth of the
+# area, through M4 pins that only the M5 straps above reach.
 set dense {}
+set denser {}
 set row_end $core_left
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
         continue
     }
     set box [$inst getBBox]
-    set row_end [expr {max($row_end, double([$box xMax]) / $dbu)}]
-    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp $::env(LITERAL_CODE_PATH) [$inst getName]]} {
-        lappend dense [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    set stretch [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    set row_end [expr {max($row_end, [lindex $stretch 1])}]
+    if {[$master getName] eq "fakeram_256x128" && [regexp $::env(LITERAL_CODE_PATH) [$inst getName]]} {
+        lappend dense $stretch
+    }
+    if {[$master getName] eq "fakeram7_64x28"} {
+        lappend denser $stretch
     }
 }
 lappend dense [list $row_end $core_right]
 
-# Add the straps between the common ones
-foreach stretch $dense {
-    lassign $stretch from to
-    set first [expr {ceil(($from - $core_left - 0.3 - $strap_pitch / 2) / $strap_pitch)}]
-    set offset [expr {0.3 + $strap_pitch / 2 + $first * $strap_pitch}]
-    set count [expr {int(floor(($to - $core_left - $offset) / $strap_pitch)) + 1}]
-    if {$count < 1} {
+# Add straps between the common ones
+# Each set starts half its own pitch after a common strap, so that the sets
+# interleave without touching.
+set straps {}
+for {set x [expr {$core_left + 0.3}]} {$x < $core_right} {set x [expr {$x + $strap_pitch}]} {
+    lappend straps $x
+}
+foreach {stretches pitch} [list $dense [expr {$strap_pitch / 2}] $denser [expr {$strap_pitch / 4}]] {
+    foreach stretch $stretches {
+        lassign $stretch from to
+        set first [expr {ceil(($from - $core_left - 0.3 - $pitch) / (2 * $pitch))}]
+        set offset [expr {0.3 + $pitch + $first * 2 * $pitch}]
+        set count [expr {int(floor(($to - $core_left - $offset) / (2 * $pitch))) + 1}]
+        if {$count < 1} {
+            continue
+        }
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {2 * $pitch}] \
+            -offset $offset -number_of_straps $count
+        for {set i 0} {$i < $count} {incr i} {
+            lappend straps [expr {$core_left + $offset + $i * 2 * $pitch}]
+        }
+        puts [format "power grid: %d added M5 straps from x = %.1f um" $count [expr {$core_left + $offset}]]
+    }
+}
+
+# Feed the row ends beside the SRAMs
+# A row that stops at an SRAM's halo can lie up to a strap pitch from its
+# nearest rail via, and the 18 nm rails drop several millivolts over that
+# length under a clock buffer. Each such row end without a strap within
+# 1.2 um gets a strap pair of its own just inside it. A pair that straddles
+# the row end reaches the rails of only one net, so the new pair goes on its
+# inner side.
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_left [expr {double([$box xMin]) / $dbu}]
+    set row_right [expr {double([$box xMax]) / $dbu}]
+    if {$row_left > $core_left + 1.0} {
+        lappend row_ends [list [format %.3f $row_left] 1]
+    }
+    if {$row_right < $core_right - 1.0} {
+        lappend row_ends [list [format %.3f $row_right] -1]
+    }
+}
+set added 0
+foreach row_end [lsort -unique $row_ends] {
+    lassign $row_end edge side
+    set pair [expr {$side > 0 ? $edge + 0.1 : $edge - 0.412}]
+    set served 0
+    foreach x $straps {
+        if {$side > 0 ? ($x >= $edge && $x < $edge + 1.2) : ($x + 0.312 <= $edge && $x + 0.312 > $edge - 1.2)} {
+            set served 1
+        } elseif {abs($x - $pair) < 0.52} {
+            set pair [expr {$side > 0 ? $x + 0.52 : $x - 0.52}]
+        }
+    }
+    if {$served} {
         continue
     }
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
-        -offset $offset -number_of_straps $count
-    puts [format "power grid: %d added M5 straps from x = %.1f um" $count [expr {$core_left + $offset}]]
+        -offset [expr {$pair - $core_left}] -number_of_straps 1
+    lappend straps $pair
+    puts [format "power grid: row end %.3f, straps at %.3f" $edge $pair]
+    incr added
 }
+puts "power grid: $added M5 strap pairs at row ends"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
