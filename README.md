@@ -14,17 +14,18 @@ The chip carries two such blocks.
 
 ![The top level after placement (run 023, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
 
-**The design is not signed off.** The engine is routed with no router
-violation and has had whole sign-off runs; the top is placed, and its clock
-tree and routing stages exist but miss their budgets. Neither level has a GDS
-yet, and `signoff/pending` lists every known miss.
+**The block is not signed off.** The engine (`brotli_engine`) passes a whole
+sign-off run (SIGNOFF PASS, run 060, record `runs/042_engine_signoff_pass.rst`),
+with its IR drop fed over its own pins rather than at the top's landings. The
+top is placed, and its clock tree and routing stages exist but miss their
+budgets; it has no GDS yet. `signoff/pending` lists every known miss.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +43.1 ps routed, on extracted parasitics (sign-off's slack check); top +3.5 ps at placement with ideal clocks | runs 034, 023 |
-| Hold, SS and FF | 10 ps uncertainty | engine +8.2 ps at FF routed (sign-off); top +26.9 ps at SS, ideal clocks | runs 034, 023 |
+| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +40.7 ps routed, on extracted parasitics (sign-off); top +3.5 ps at placement with ideal clocks | runs 060, 023 |
+| Hold, SS and FF | 10 ps uncertainty | engine +8.2 ps, worst of every mode and corner (sign-off); top +26.9 ps at SS, ideal clocks | runs 060, 023 |
 | Cells, engine | 67,000 planned (134,000 ceiling) | 42,828 synthesized, 48,881 placed | run 008 |
 | Cells, top's own | 30,000 planned (60,000 ceiling) | 39,254 synthesized, 71,222 placed | runs 016, 023 |
 | SRAMs | 88 | 88 (18 an engine at six lanes, 16 banks) | run 006 |
@@ -34,10 +35,11 @@ yet, and `signoff/pending` lists every known miss.
 | Channels between engines | at most 12 um | 9.96 to 10.06 um | run 023 |
 | Scan chains | at most 800 flops | engine 16 of at most 641; top 11 of at most 756 on clk and 1 of 81 on axil_clk | runs 007, 023 |
 | Throughput N/M | at most 1.0 | 2,728 / 2,772 = 0.984 | bench `test=workload,seed=9` |
-| Clock insertion and skew | 650 ps, 120 ps flat | engine alone 223 ps and 31 ps; top trial tree 398 ps to the engine pins against 230, skew 193 ps (missed) | runs 031, 050 |
-| Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 1.06% on each rail (missed), fed over its M6 pins; top not run | run 031 |
-| Power at the virus window | more than the sustained run | engine 98.9 mW (SRAMs from Liberty, an estimate) | run 031 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches; top 28 of 30 and 18 of 20 | runs 031, 040 |
+| Clock insertion and skew | 650 ps, 120 ps flat | engine alone 228 ps and 27 ps; top trial tree 398 ps to the engine pins against 230, skew 193 ps (missed) | runs 031, 050 |
+| Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.707% (VDD) and 0.698% (VSS), fed over its M6 pins; top and clock cells not run | run 060 |
+| Power at the virus window | more than the sustained run | engine 98.5 mW (SRAMs from Liberty, an estimate); the sustained run's power not computed | run 060 |
+| DRC and LVS | no error beyond a stock block's | engine clean on its merged GDS (SRAMs as black boxes); top has no GDS | run 060 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 90% and 95%; top 28 of 30 and 18 of 20 | runs 060, 040 |
 
 ## Using the repository
 
