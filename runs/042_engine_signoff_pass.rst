@@ -45,6 +45,11 @@ minutes on this machine, and every check passed or had nothing to judge.
      - 49,589, 52.7%
      - 50,002, 52.9%
 
+The same engine on the sustained run (``test=workload,seed=9``, the whole
+run, with sign-off's power check on a copy of the configuration that names
+that run) draws 44.975 mW, so the virus window draws more than twice the
+sustained power.
+
 Caveats
 -------
 

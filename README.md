@@ -37,7 +37,7 @@ budgets; it has no GDS yet. `signoff/pending` lists every known miss.
 | Throughput N/M | at most 1.0 | 2,728 / 2,772 = 0.984 | bench `test=workload,seed=9` |
 | Clock insertion and skew | 650 ps, 120 ps flat | engine alone 228 ps and 27 ps; top trial tree 398 ps to the engine pins against 230, skew 193 ps (missed) | runs 031, 050 |
 | Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.707% (VDD) and 0.698% (VSS), fed over its M6 pins; top and clock cells not run | run 060 |
-| Power at the virus window | more than the sustained run | engine 98.5 mW (SRAMs from Liberty, an estimate); the sustained run's power not computed | run 060 |
+| Power at the virus window | more than the sustained run | engine 98.5 mW at the virus window against 45.0 mW over the whole sustained run (SRAMs from Liberty, estimates) | run 060 |
 | DRC and LVS | no error beyond a stock block's | engine clean on its merged GDS (SRAMs as black boxes); top has no GDS | run 060 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 90% and 95%; top 28 of 30 and 18 of 20 | runs 060, 040 |
 
