@@ -82,7 +82,7 @@ brotli_engine-clock: $(ENGINE_BUILD)/4_clock.odb
 # Routing
 $(eval $(call engine_stage,5_route,$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/4_clock.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/4_clock.odb REPORTS=$(ENGINE_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(ENGINE_FAST_LIBERTY)"))
 
-$(ENGINE_BUILD)/5_route.def: $(ENGINE_BUILD)/5_route.odb
+$(ENGINE_BUILD)/5_route.def $(ENGINE_BUILD)/5_route.spef: $(ENGINE_BUILD)/5_route.odb
 
 brotli_engine-route: $(ENGINE_BUILD)/5_route.odb
 .PHONY: brotli_engine-route
@@ -109,13 +109,14 @@ brotli_engine-check: $(ENGINE_CHECK_DEF)
 .PHONY: brotli_engine-check
 
 # Views for the top
-# They come from the placed engine with ideal clocks until the clock tree
-# stage exists. Each corner has a session of its own with only its own
+# They come from the routed engine with its extracted wires and propagated
+# clocks. Each corner has a session of its own with only its own
 # Liberty loaded, since with several corners loaded every model takes the
 # slow clock-to-output. The SDC loses its set_driving_cell lines, which
 # name slow-corner cells and would be counted into every arc of the model.
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
-ENGINE_VIEW_SOURCE ?= $(ENGINE_BUILD)/3_place.odb
+ENGINE_VIEW_SOURCE ?= $(ENGINE_BUILD)/5_route.odb
+ENGINE_VIEW_SPEF ?= $(ENGINE_BUILD)/5_route.spef
 ENGINE_VIEW_CORNERS := SS FF TT
 ENGINE_VIEW_SDC := $(ENGINE_BUILD)/views.sdc
 
@@ -127,9 +128,9 @@ $(ENGINE_VIEW_SDC): $(ENGINE_CONSTRAINTS)/func.sdc
 # $(call engine_view,CORNER) writes the timing view of one corner, and the
 # abstract with the slow one.
 define engine_view
-$(ENGINE_VIEWS)/brotli_engine_$(1).lib $(if $(filter SS,$(1)),$(ENGINE_VIEWS)/brotli_engine.lef) &: $(ENGINE_VIEW_SOURCE) $(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_SDC)
+$(ENGINE_VIEWS)/brotli_engine_$(1).lib $(if $(filter SS,$(1)),$(ENGINE_VIEWS)/brotli_engine.lef) &: $(ENGINE_VIEW_SOURCE) $(ENGINE_VIEW_SPEF) $(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_SDC)
 	@echo "views: $(1)"
-	@$(ENGINE_LAYOUT_ENV) INPUT_DB=$(ENGINE_VIEW_SOURCE) VIEWS=$(ENGINE_VIEWS) CORNER=$(1) SDC=$(ENGINE_VIEW_SDC) \
+	@$(ENGINE_LAYOUT_ENV) INPUT_DB=$(ENGINE_VIEW_SOURCE) SPEF=$(ENGINE_VIEW_SPEF) VIEWS=$(ENGINE_VIEWS) CORNER=$(1) SDC=$(ENGINE_VIEW_SDC) \
 	LIBERTY="$(foreach vt,$(ENGINE_VT),$(call cell_liberty,$(1),$(vt))) $(call macro_liberty,$(SRAM_MACROS))" \
 	$$(call run_layout,$(ENGINE_FLOW)/views.tcl,$(ENGINE_BUILD)/views_$(1).log) \
 	  || { tail -20 $(ENGINE_BUILD)/views_$(1).log; exit 1; }
