@@ -64,6 +64,7 @@ include tools/tools.mk
 include flow/brotli_engine/rules.mk
 include flow/brotli_engine/gds.mk
 include flow/brotli_encoder/rules.mk
+include flow/brotli_encoder/gds.mk
 
 # Scan shift through the chains of the placed netlists
 # Each equivalence netlist rule also writes the full netlist with its scan outputs.

@@ -92,9 +92,15 @@ set_input_delay {*}$outside_axil -min 0 [get_ports axil_rst_n]
 # rst_n, axil_rst_n and mbist_en change at any time and each enters through
 # a two-flop synchronizer. Their paths are bounded so that the first flop sees
 # an edge within one cycle, and hold is not checked since the second flop
-# absorbs a late sample.
-set_max_delay -ignore_clock_latency -from $async_clk_inputs 714
-set_max_delay -ignore_clock_latency -from [get_ports axil_rst_n] 1428
+# absorbs a late sample. The input delays count from the mean clock arrival,
+# which -ignore_clock_latency keeps in the launch, so each bound ends one
+# period after that arrival. With two corners loaded, the flow names its slow
+# one in ::slow_corner.
+set arrival_corner [expr {[info exists ::slow_corner] ? $::slow_corner : ""}]
+set clk_bound [expr {714 + [mean_clock_arrival clk $arrival_corner]}]
+set axil_bound [expr {1428 + [mean_clock_arrival axil_clk $arrival_corner]}]
+set_max_delay -ignore_clock_latency -from $async_clk_inputs $clk_bound
+set_max_delay -ignore_clock_latency -from [get_ports axil_rst_n] $axil_bound
 set_false_path -hold -from $async_clk_inputs
 set_false_path -hold -from [get_ports axil_rst_n]
 

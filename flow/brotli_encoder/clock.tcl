@@ -9,6 +9,7 @@ set reports $::env(REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Add a placed clock buffer between a driver net and a new net
 proc add_clock_buffer {name master x y input_net} {
@@ -21,6 +22,101 @@ proc add_clock_buffer {name master x y input_net} {
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $output_net
     return $output_net
+}
+
+# Put a delay buffer in front of a clock buffer's input
+proc add_delay_buffer {name master target} {
+    set pin [$target findITerm A]
+    set net [$pin getNet]
+    set location [$target getLocation]
+    $pin disconnect
+    set output_net [add_clock_buffer $name $master [ord::dbu_to_microns [lindex $location 0]] \
+        [ord::dbu_to_microns [lindex $location 1]] $net]
+    $pin connect $output_net
+}
+
+# Mean late clock arrival over the registers of one clock
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[get_property $pin name] ne "CLK"} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Mean late clock arrival over some pins
+proc mean_pin_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Read the engine's late insertion from its view
+# The longest clock tree path at the pin's slew, interpolated in the view's
+# table.
+proc view_insertion {text slew} {
+    regexp {lu_table_template\(template_3\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index
+    regexp {timing_type : max_clock_tree_path;\s*cell_rise\(template_3\)\s*\{\s*values\("([^"]+)"\)} $text -> values
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        if {$slew <= [lindex $index $i]} {
+            set x0 [lindex $index [expr {$i - 1}]]
+            set x1 [lindex $index $i]
+            set y0 [lindex $values [expr {$i - 1}]]
+            set y1 [lindex $values $i]
+            return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        }
+    }
+    return [lindex $values end]
+}
+
+# Mean late clock arrival at the engines' registers
+# Each engine's registers are clocked at its pin's arrival plus the view's
+# insertion.
+proc engine_register_arrival {engine_pins view_text} {
+    set total 0.0
+    foreach item $engine_pins {
+        set pin [get_pins [lindex $item 3]/clk]
+        set total [expr {$total + [get_property $pin arrival_max_rise] + [view_insertion $view_text [get_property $pin slew_max_rise]]}]
+    }
+    return [expr {$total / [llength $engine_pins]}]
+}
+
+# Delay one side of the tree until it meets the other
+# Each round puts a delay buffer in front of every named buffer and stops
+# once the gap is under half a round's delay.
+proc delay_until_matched {name early_script late_script buffers} {
+    global delay_master
+    set block [ord::get_db_block]
+    set first_arrival [uplevel #0 $early_script]
+    set bases $buffers
+    for {set count 0} {$count < 40} {incr count} {
+        set early [uplevel #0 $early_script]
+        set late [uplevel #0 $late_script]
+        set gap [expr {$late - $early}]
+        puts [format "clock: %s at %.1f ps against %.1f ps after %d delay buffers" $name $early $late $count]
+        if {$gap <= 0} {
+            break
+        }
+        if {$count > 0 && $gap < ($early - $first_arrival) / $count / 2} {
+            break
+        }
+        set delayed {}
+        foreach buffer $buffers base $bases {
+            add_delay_buffer ${base}_delay_$count $delay_master [$block findInst $buffer]
+            lappend delayed ${base}_delay_$count
+        }
+        set buffers $delayed
+        estimate_parasitics -placement
+    }
 }
 
 # Find the engines and their clock pins
@@ -42,18 +138,15 @@ if {[llength $engine_pins] != 4} {
 set engine_pins [lsort -real -index 2 $engine_pins]
 
 # Check that the views carry the engines' insertion delay
-# The tree builder balances the top's registers against the engines' own
-# registers only if the engine model gives its clock pin a clock tree path.
-# A view written with ideal clocks gives none, and the top would then be
-# clocked about 230 ps before the engines.
+# A view written with ideal clocks gives the clk pin no clock tree path, and
+# the top would then be clocked about 230 ps before the engines.
 set engine_view [lsearch -inline -glob $::env(LIBERTY) *brotli_engine_*.lib]
 set view_file [open $engine_view]
 set view_text [read $view_file]
 close $view_file
-if {![regexp {max_clock_tree_path;[^"]*"([0-9.]+)} $view_text -> engine_insertion] || $engine_insertion <= 0} {
+if {![regexp {max_clock_tree_path;[^"]*"([0-9.]+)} $view_text -> first_insertion] || $first_insertion <= 0} {
     error "clock: $engine_view gives the engine clk pin no clock tree path; write the views from the routed engine with propagated clocks"
 }
-puts "clock: engine insertion from its view $engine_insertion ps"
 
 # Find the channels
 # The middle channel lies between the second and third engine from the
@@ -72,10 +165,8 @@ puts [format "clock: root at (%.2f, %.2f) in the middle channel" $middle_x $midd
 
 # Take the engine pins and the staging bank clock pins off the port net
 # Each bank's ICGx2 gate becomes the LVT ICGx5, the same function, for the
-# slew at the bank's clock pin.
-# The banks hang behind their wrappers' clock gates. Off the tree, each gate
-# is balanced as a register sink, and its bank hangs on the gate's output
-# again afterwards, as in the engine.
+# slew at the bank's clock pin. Off the tree, each gate is balanced as a
+# register sink, and its bank hangs on the gate's output again afterwards.
 set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set bank_clocks {}
 foreach inst [$block getInsts] {
@@ -107,7 +198,8 @@ set root_net [add_clock_buffer clock_root $trunk_master $middle_x $middle_y $tru
 
 # Drive each engine pair from its outer channel
 # The root drives one LVT buffer in each outer channel, right between the
-# facing clk pins of its pair, and that buffer drives both pins.
+# facing clk pins of its pair, and that buffer drives both pins. The tree
+# builder never sees these nets, so the H-tree stays as built here.
 foreach {south north} $engine_pins side {south north} {
     set x [expr {([lindex $south 1] + [lindex $north 1]) / 2}]
     set y [expr {([lindex $south 2] + [lindex $north 2]) / 2}]
@@ -117,44 +209,72 @@ foreach {south north} $engine_pins side {south north} {
     puts [format "clock: %s and %s fed from (%.2f, %.2f)" [lindex $south 3] [lindex $north 3] $x $y]
 }
 
-# Move the top's own sinks to the root
+# Branch the top's own trees from the root
+# The bank clock gates get a branch of their own, since each bank's clock
+# pin comes a gate delay and a heavy pin after its gate and so needs an
+# earlier tap than the registers.
+set top_net [add_clock_buffer clock_top $trunk_master $middle_x $middle_y $root_net]
+set bank_net [add_clock_buffer clock_banks $trunk_master $middle_x $middle_y $root_net]
+set bank_gate_pins [lmap item $bank_clocks {[lindex $item 2] findITerm CLK}]
 foreach iterm $top_loads {
     $iterm disconnect
-    $iterm connect $root_net
+    if {$iterm in $bank_gate_pins} {
+        $iterm connect $bank_net
+    } else {
+        $iterm connect $top_net
+    }
 }
-puts "clock: [llength $top_loads] top sinks moved to the root"
+puts "clock: [llength $top_loads] top sinks moved to the top and bank branches"
 
-# Build the top's tree from the root
-# Clock wires are estimated on M5, where the tree is routed. The builder
-# counts the engine's own insertion behind the pair buffers, so the top's
-# registers and clock gates are balanced against the engines' registers.
+# Build the top's trees
+# Clock wires are estimated on M5, where the trees are routed. The builder
+# gets only the top and bank branches and the axil_clk port, and each of
+# these trees is balanced to the others afterwards.
 set_wire_rc -clock -layer M5
-puts "clock: building the tree"
-clock_tree_synthesis -clk_nets [list [$root_net getName] [[[$block findBTerm axil_clk] getNet] getName]] \
+set axil_net [[$block findBTerm axil_clk] getNet]
+puts "clock: building the trees"
+clock_tree_synthesis -clk_nets [list [$top_net getName] [$bank_net getName] [$axil_net getName]] \
     -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_skew 30 -no_gate_clones
 
-# Hang the banks on their clock gates again
-# Each gate then moves up two levels of the tree, which are about as much
-# earlier as the gate's own delay, so that the banks are clocked with the
-# registers.
-set levels 2
+# Time the trees
+set_propagated_clock [all_clocks]
 foreach item $bank_clocks {
     lassign $item pin net gate
     $pin connect $net
-    set gate_clock [$gate findITerm CLK]
-    set upper [$gate_clock getNet]
-    for {set level 0} {$level < $levels} {incr level} {
-        set driver [$upper getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set upper [[[$driver getInst] findITerm A] getNet]
-    }
-    $gate_clock disconnect
-    $gate_clock connect $upper
 }
+estimate_parasitics -placement
+set register_arrival [mean_register_arrival clk]
+puts [format "clock: top registers at %.1f ps" $register_arrival]
+
+# Balance the top's registers to the engines' registers
+# Whichever side is early gets delay buffers, the top branch or both pair
+# buffers.
+set engine_script [list engine_register_arrival $engine_pins $view_text]
+set top_script {mean_register_arrival clk}
+if {[uplevel #0 $engine_script] > [uplevel #0 $top_script]} {
+    delay_until_matched "top registers" $top_script $engine_script clock_top
+} else {
+    delay_until_matched "engine registers" $engine_script $top_script {clock_engines_south clock_engines_north}
+}
+
+# Balance the banks to the top's registers
+set bank_pins [lmap item $bank_clocks {get_pins [[[lindex $item 0] getInst] getName]/clk}]
+set bank_script [list mean_pin_arrival $bank_pins]
+delay_until_matched "bank clock pins" $bank_script {mean_register_arrival clk} clock_banks
+foreach pin $bank_pins {
+    puts [format "clock: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# Balance the axil_clk tree to the clk registers
+# The two clocks are timed as synchronous, so their trees are built to the
+# same insertion.
+if {[llength [$axil_net getITerms]] != 1} {
+    error "clock: the axil_clk port drives [llength [$axil_net getITerms]] pins, not one root buffer"
+}
+set axil_root [[lindex [$axil_net getITerms] 0] getInst]
+delay_until_matched "axil_clk registers" {mean_register_arrival axil_clk} {mean_register_arrival clk} [$axil_root getName]
 
 # Legalize the tree buffers
 detailed_placement
@@ -168,8 +288,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Repair setup and hold
-# The session loads only the slow corner, so hold is repaired there with a
-# 20 ps margin that is kept for the fast corner.
+# Hold is repaired at both corners with a 20 ps margin.
 puts "clock: repair timing"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
@@ -186,4 +305,4 @@ report_stage clock $reports
 report_clock_tree clock $reports
 report_clock_latency -include_internal_latency -digits 1 > $reports/clock_latency_engines.rpt
 report_clock_skew -include_internal_latency -digits 1 > $reports/clock_skew_engines.rpt
-report_engine_clocks clock $reports $engine_insertion
+report_engine_clocks clock $reports [view_insertion $view_text 20]

@@ -64,6 +64,11 @@ write_db $results/5_global_route.odb
 puts "route: detailed route"
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit 1800 -verbose 1
 
+# Fill the rows
+# Every gap gets a filler so that each n-well runs on to a tap.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+
 write_db $results/5_route.odb
 write_def $results/5_route.def
 puts "route: wrote $results/5_route.odb and $results/5_route.def"

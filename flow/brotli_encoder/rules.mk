@@ -31,6 +31,8 @@ $(brotli_encoder_SYNTH_OUT)/inputs.md5: $(TOP_ENGINE_LIB_SS)
 TOP_CELL_LEFS := $(foreach vt,$(TOP_VT),$(call cell_lef,$(vt)))
 TOP_MACRO_LEFS := $(call macro_lef,fakeram_256x128) $(TOP_ENGINE_LEF)
 TOP_LAYOUT_LIBERTY := $(brotli_encoder_LIBERTY)
+TOP_FAST_LIBERTY := $(foreach vt,$(TOP_VT),$(call cell_liberty,FF,$(vt))) \
+	$(call macro_liberty,fakeram_256x128) $(TOP_ENGINE_VIEWS)/brotli_engine_FF.lib
 TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
 TOP_SCAN_SKIP := *reset_sync* *mbist_sync*
 TOP_PLACE_DENSITY ?= 0.65
@@ -79,13 +81,13 @@ $(TOP)-place: $(TOP_BUILD)/3_place.odb
 # Clock tree
 # The engine views must carry the engines' clock insertion, so they come from
 # the routed engine with propagated clocks; the stage stops on a view without.
-$(eval $(call top_stage,4_clock,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/3_place.odb $(TOP_ENGINE_LIB_SS) $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/3_place.odb REPORTS=$(TOP_BUILD)/reports))
+$(eval $(call top_stage,4_clock,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/3_place.odb $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_VIEWS)/brotli_engine_FF.lib $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/3_place.odb REPORTS=$(TOP_BUILD)/reports FAST_LIBERTY="$(TOP_FAST_LIBERTY)"))
 
 $(TOP)-clock: $(TOP_BUILD)/4_clock.odb
 .PHONY: $(TOP)-clock
 
 # Routing
-$(eval $(call top_stage,5_route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/4_clock.odb $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/4_clock.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES)))
+$(eval $(call top_stage,5_route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/4_clock.odb $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/4_clock.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)"))
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb
 

@@ -1,8 +1,22 @@
 # Top setup
 
 # Read the libraries
-foreach liberty $::env(LIBERTY) {
-    read_liberty $liberty
+# Stages given FAST_LIBERTY time a slow and a fast corner, so that hold is
+# repaired against the fast cells that sign-off judges it with. The
+# constraints then take the mean clock arrival of the slow one.
+if {[info exists ::env(FAST_LIBERTY)]} {
+    define_corners slow fast
+    set ::slow_corner slow
+    foreach liberty $::env(LIBERTY) {
+        read_liberty -corner slow $liberty
+    }
+    foreach liberty $::env(FAST_LIBERTY) {
+        read_liberty -corner fast $liberty
+    }
+} else {
+    foreach liberty $::env(LIBERTY) {
+        read_liberty $liberty
+    }
 }
 
 # Read the design
