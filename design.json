@@ -79,8 +79,8 @@
    "+test=registers +seed=6",
    "+test=resets +seed=7",
    "+test=bist +seed=8",
-   "+test=bist_fault +sram_fault_path=u_engine0 +sram_fault_bit=3",
-   "+test=bist_fault +sram_fault_path=lane[0].u_literal_code +sram_fault_bit=5 +fault_engines=f",
+   "+test=bist_fault +sram_fault_path=u_engine0 +sram_fault_bit=3 +fault_bits=3ffff",
+   "+test=bist_fault +sram_fault_path=[0].u_ +sram_fault_bit=5 +fault_engines=f +fault_bits=1041 +fault_banks=1",
    "+test=workload +seed=9",
    "+test=virus +seed=10"
   ],

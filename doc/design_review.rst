@@ -8,16 +8,18 @@ now carries, and the test or run that shows the fix holds.
 Runs named ``test=...`` are runs of the top-level testbench, and the case
 files come from the reference model.
 The second table holds the cases of a second review of the plan.
+The results name the records in ``runs/`` of the runs that gave them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 4 24 7 23 18 24
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Result
    * - R1
      - Meta-block 1 goes to engine 1 while engine 0 still encodes meta-block
        0, and its first command repeats meta-block 0's last distance; and
@@ -28,6 +30,9 @@ The second table holds the cases of a second review of the plan.
        carries the two bytes before its insert (the first word those before
        the meta-block)
      - Case file ``text`` (decoded by the Brotli decoder), ``test=cases``
+     - Pass. The model's decode test (``make model-test``) decodes the case's
+       streams, and ``test=cases`` matches the case file beat for beat
+       (run 072)
    * - R2
      - Single-port FIFOs made a command beat take 4 cycles and a literal beat
        8, so receiving took about 512 cycles
@@ -36,6 +41,8 @@ The second table holds the cases of a second review of the plan.
        literal word, all written in one cycle, and a side-table beat one row
        of each small table: 321 + H cycles
      - ``test=workload``, whose ingress runs at one beat a cycle
+     - Pass. ``test=workload`` holds ``s_axis_tready`` at 1 through every
+       meta-block, so each takes 321 + H cycles (run 072)
    * - R3
      - Eight literal switches in one six-literal command need about 140 bits
        of command word
@@ -43,6 +50,8 @@ The second table holds the cases of a second review of the plan.
      - At most one switch of each category a word; a further literal switch
        takes a switch word and a cycle, counted in M
      - Case file ``switches``, ``test=switches``
+     - Pass. ``test=cases`` and ``test=switches``, with a switch before each
+       literal of two cycles and switch words of runs 1 to 13 (run 072)
    * - R4
      - The virus could not keep three engines encoding, and "lowest idle
        engine" never used engine 3
@@ -51,6 +60,8 @@ The second table holds the cases of a second review of the plan.
        ``u_engine0``'s encode phase and sign-off counts every engine copy at
        that power
      - ``test=virus`` and the engine's power figure
+     - Pass. ``test=virus`` passes (run 072), and the engine draws 98.5 mW in
+       its window against 45.0 mW on the sustained run (run 042)
    * - R5
      - Packing the header in the encode phase cost 10 to 16 cycles a
        meta-block
@@ -58,11 +69,13 @@ The second table holds the cases of a second review of the plan.
      - Header bits pass through the packer in the receive phase, and N counts
        from the first command taken
      - ``test=workload`` goal N/M ≤ 1.0
+     - Pass. N/M = 2,728 / 2,777 = 0.98 (run 072)
    * - R6
      - The ingress brings about 8 literals a cycle for 24 lanes
      - High
      - As R4; a start bit that holds loaded engines was not taken
      - ``test=virus``
+     - Pass, as R4
    * - R7
      - A meta-block over 131,072 bits wrapped the row address or stalled the
        order queue
@@ -70,6 +83,7 @@ The second table holds the cases of a second review of the plan.
      - The limit is part of the interface; the meta-block is truncated,
        completes and raises error bit 3 and the interrupt
      - Case file ``limits``, ``test=limits``
+     - Pass. ``test=limits`` and the case file (run 072)
    * - R8
      - ``s_axis_tready`` stayed 1 at the edge after ``rst_n`` fell, and a beat
        was taken and dropped
@@ -78,12 +92,15 @@ The second table holds the cases of a second review of the plan.
        reset; ``clk``-domain registers answer SLVERR while ``rst_n`` alone is
        asserted
      - ``test=resets``
+     - Pass. ``test=resets`` on Verilator and in four states (run 072)
    * - R9
      - The start of memory BIST was neither timed nor synchronized
      - Medium
      - A two-flop synchronizer for ``mbist_en``, a crossing entry for the pin,
        and case analysis on the synchronized net
      - ``test=bist`` (random phase), ``test=bist_fault``, the crossings check
+     - The runs pass (run 072). Open: the top's crossings check waits for its
+       final netlist
    * - R10
      - A 1.5% top and 0.7% engine split passes each level but gives 2.2% at a
        clock gate against 1.6%, and the engine fed over all its pins left out
@@ -92,12 +109,17 @@ The second table holds the cases of a second review of the plan.
      - The levels share 2.4% as 1.68% and 0.72%; a project script adds both
        levels at every clock cell; the engine is fed at the M7 landings
      - Sign-off IR at both levels and the clock-cell IR script
+     - Open. Fed at the top's M7 landings, the engine drops 1.03% on VDD and
+       1.10% on VSS against 0.72% (run 071). The top's IR is not analysed
+       yet, so the clock-cell sum has no top figure
    * - R11
      - One 2 um strap a bump row drops about 3.1% in M8 and M9 alone
      - High
      - 2 um VDD and VSS straps 7 to 8 um apart on M8 and M9, two M9 straps
        under each bump, M7 over the engines at most 15 um apart
      - The top's first IR run on the placed grid
+     - Open. The top's grid is built but not analysed, since the top has no
+       routed database
    * - R12
      - At 115,000 cells no lane count in range came within 15%, so six stayed
        and the level could not be signed off
@@ -105,12 +127,17 @@ The second table holds the cases of a second review of the plan.
      - The lane rule steps down until the engine fits sign-off, and
        ``command_slots`` uses ⌈n/LANES⌉
      - Cell count of the first synthesis (plan, size at first synthesis)
+     - Pass. Six lanes give 42,285 cells at the first synthesis of the
+       present RTL (run 004), and sign-off's size check passes at 42,743
+       (run 042)
    * - R13
      - SRAM columns did not fit a 93 um engine and walled off its routing
      - Medium
      - Portrait outline of about 440 × 572 um, engines about 310 × 130 um,
        SRAMs in one row with a logic band beside it
      - The engine's placement and its global-route congestion map
+     - Pass. The engine is placed at 52.9% and routed with no overflow and
+       no DRC error (runs 003, 030 and 042)
    * - R14
      - 580 ps of insertion is 609 ps late with 5% OCV, and the skew between
        the top's and an engine's registers took 56 ps of OCV
@@ -118,19 +145,22 @@ The second table holds the cases of a second review of the plan.
      - Budget lines for OCV, the top's tree branched from the H-tree root,
        LVT trunk buffers
      - The flat insertion and skew script after clock tree synthesis
+     - Open. The flat insertion and skew script runs (run 070), but the top
+       has no clock tree yet, so it has no figure to judge
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 4 24 7 23 18 24
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Result
    * - S1
      - ``rst_n`` falls 10 ps before an ``axil_clk`` edge while a read of a
        ``clk``-domain register is in flight; a synchronizer with an
@@ -142,6 +172,8 @@ Second review
        goes to the other domain; the minimum lengths include its delay
      - ``test=resets`` (reset in each ``clk`` phase of an ``axil_clk``
        cycle), the crossings check
+     - The runs pass (run 072). Open: the top's crossings check waits for its
+       final netlist
    * - S2
      - The cache holds 10, 50, 12, 90 and the next distance is 12; hardware
        that compares the four entries first emits symbol 2, which a match
@@ -151,3 +183,4 @@ Second review
        the reference encoder) and when the implicit form is used, as an
        ingress rule by which the match finder counts symbols
      - Case file ``distances``, ``test=cases`` and the model's decode test
+     - Pass. ``test=cases`` and the model's decode test (run 072)

@@ -220,6 +220,7 @@ module brotli_encoder_tb;
   bit egress_waiting = 1'b0;
   egress_beat_t egress_held;
   int meta_blocks_taken = 0;
+  int streams_ended = 0;
 
   function automatic void check_egress_beat(egress_beat_t seen);
     egress_beat_t expected;
@@ -239,6 +240,7 @@ module brotli_encoder_tb;
     end
     egress_beats++;
     egress_bytes += $countones(seen.keep);
+    if (seen.last) streams_ended++;
   endfunction
 
   function automatic void compare_beat(string name, egress_beat_t expected, egress_beat_t seen,
@@ -770,11 +772,46 @@ module brotli_encoder_tb;
     check_registers_after_traffic();
   endtask
 
+  // Commands that each fill one cycle with the longest pieces the interface allows
+  // Six 15-bit literal codes, a literal switch and the switches of the other two
+  // categories with their longest counts come to 282 bits in one cycle.
+  function automatic meta_block_stimulus widest_cycle_meta_block();
+    meta_block_stimulus stimulus;
+    stimulus = new(8, 3, 3, $urandom_range(700, 1));
+    stimulus.minimum_code_length = 15;
+    stimulus.randomize_tables();
+    while (stimulus.words.size() < WORD_LIMIT) begin
+      int positions[$];
+      int distance;
+      distance = $urandom_range(MAXIMUM_DISTANCE, 2097152);
+      positions.push_back($urandom_range(LANES - 1, 0));
+      stimulus.add_command(LANES, $urandom_range(65535, 2118), distance, positions, 1'b1, 1'b1, 1'b1);
+      stimulus.words[$][104:93] = 12'($urandom_range(4095, 2289));
+      stimulus.words[$][115:107] = 9'($urandom_range(511, 497));
+      stimulus.words[$][126:118] = 9'($urandom_range(511, 497));
+    end
+    stimulus.command_words = stimulus.words.size();
+    stimulus.last_of_stream = 1'b0;
+    return stimulus;
+  endfunction
+
   // Block switches on every lane boundary and in further switch words
   task automatic test_switches();
     bit sent;
     egress_ready_percent = 75;
     ingress_gap_percent = 5;
+
+    // Widest cycles first, so that engine 0 takes them
+    begin
+      meta_block_stimulus stimulus;
+      note("commands that fill the bit packer to its widest");
+      stimulus = widest_cycle_meta_block();
+      send_stimulus(stimulus, sent);
+      if (model.out.bits.size() < 270 * WORD_LIMIT) begin
+        fail($sformatf("the widest-cycle meta-block models as only %0d bits", model.out.bits.size()));
+      end
+    end
+
     for (int m = 0; m < 3; m++) begin
       meta_block_stimulus stimulus;
       stimulus = new(8 - 3 * m, 3 - m, 3 - m, $urandom_range(700, 0));
@@ -812,6 +849,16 @@ module brotli_encoder_tb;
         stimulus.add_command(2 * LANES, stimulus.random_copy(), stimulus.random_distance(), positions, 1'b0,
                              1'b1, 1'b1);
       end
+
+      // Words without a switch over several cycles, with unused switch fields that
+      // name a literal of a later cycle
+      for (int run = LANES + 1; run <= 3 * LANES; run++) begin
+        int no_switches[$];
+        stimulus.add_command(run, stimulus.random_copy(), stimulus.random_distance(), no_switches, 1'b0, 1'b0, 1'b0);
+        stimulus.words[$][89:79] = 11'($urandom_range(run - 1, LANES));
+        stimulus.words[$][92:90] = 3'($urandom_range(7, 1));
+      end
+
       // Switches placed beyond the run, after a full run and after an empty one
       for (int run = 0; run <= LANES; run += LANES) begin
         int no_switches[$];
@@ -1142,6 +1189,49 @@ module brotli_encoder_tb;
     send_stimulus(stimulus, sent);
   endtask
 
+  // Assert rst_n at one point of a stitch, then check the streams that follow
+  task automatic reset_in_stitch(int point);
+    string place;
+    int ends_before;
+    traffic_stop = 1'b0;
+    fork
+      background_traffic();
+      begin
+        repeat ($urandom_range(600, 200)) @(posedge clk);
+        case (point)
+          0: begin
+            // Stall the egress inside a meta-block, so that the stitcher stops between two rows
+            while (!(m_axis_tvalid === 1'b1 && scoreboard.bits_left_in_meta_block() > 2048)) @(posedge clk);
+            egress_ready_percent = 0;
+            repeat ($urandom_range(40, 10)) @(posedge clk);
+            place = "between two rows, egress stalled";
+          end
+          1: begin
+            while (!(m_axis_tvalid === 1'b1 && scoreboard.bits_left_in_meta_block() inside {[1 : 1024]})) begin
+              @(posedge clk);
+            end
+            repeat ($urandom_range(4, 0)) @(posedge clk);
+            place = "at the last row of a meta-block";
+          end
+          default: begin
+            ends_before = streams_ended;
+            while (streams_ended == ends_before) @(posedge clk);
+            repeat ($urandom_range(4, 0)) @(posedge clk);
+            place = "just after a stream ended";
+          end
+        endcase
+        note($sformatf("rst_n asserted %s, after egress beat %0d", place, egress_beats));
+        reset_clk_domain(period_ns * $urandom_range(100, 1) / 101.0);
+        egress_ready_percent = 70;
+        repeat ($urandom_range(700, 400)) @(posedge clk);
+        traffic_stop = 1'b1;
+      end
+    join
+    close_stream();
+    wait_for_drain(20000);
+    check_registers_after_traffic();
+  endtask
+
   task automatic test_resets();
     int access_cycles;
     bit [31:0] data;
@@ -1215,6 +1305,9 @@ module brotli_encoder_tb;
     expect_register(CONTROL, 32'h1, "CONTROL after rst_n");
     expect_register(IRQ_ENABLE, 32'h6, "IRQ_ENABLE after rst_n");
     check_registers_after_traffic();
+
+    // rst_n between rows, at a meta-block's last row and after a stream's end
+    for (int point = 0; point < 3; point++) reset_in_stitch(point);
 
     // axil_rst_n alone in mid-traffic, with an access in flight and an error bit set
     note("axil_rst_n alone in mid-traffic");
@@ -1306,6 +1399,10 @@ module brotli_encoder_tb;
     int fault_engine;
     int fault_mask;
     bit [3:0] fault_engines;
+    bit [31:0] fault_bits;
+    bit [31:0] fault_banks;
+    bit exact_bits;
+    bit exact_banks;
     bit [31:0] data;
     int waited;
     bit sent;
@@ -1313,6 +1410,10 @@ module brotli_encoder_tb;
 
     fault_engine = -1;
     fault_engines = '0;
+    fault_bits = '0;
+    fault_banks = '0;
+    exact_bits = 1'b0;
+    exact_banks = 1'b0;
     if (fault_expected) begin
       if (!$value$plusargs("sram_fault_path=%s", fault_path)) begin
         fail("bist_fault needs +sram_fault_path and +sram_fault_bit");
@@ -1325,6 +1426,10 @@ module brotli_encoder_tb;
 
       // A path that names an engine memory but no engine gives the engines it matches as a mask
       if ($value$plusargs("fault_engines=%h", fault_mask)) fault_engines = 4'(fault_mask);
+
+      // Exact fail registers, in the memory order of the specification, when the run gives them
+      exact_bits = $value$plusargs("fault_bits=%h", fault_bits);
+      exact_banks = $value$plusargs("fault_banks=%h", fault_banks);
       note($sformatf("fault in memories under %s, expected in %s", fault_path,
                      (fault_engines != 0) ? $sformatf("BIST_FAIL_E of engines %b", fault_engines) : "BIST_FAIL_TOP"));
     end
@@ -1364,12 +1469,18 @@ module brotli_encoder_tb;
       read_register(BIST_FAIL_ENGINE + 12'(4 * e), data);
       if (data >> BIST_BITS != 0) fail($sformatf("BIST_FAIL_E%0d reads %h, beyond its %0d memories", e, data, BIST_BITS));
       if ((data != 0) != fault_engines[e]) fail($sformatf("BIST_FAIL_E%0d reads %h", e, data));
+      if (exact_bits && fault_engines[e] && data != fault_bits) begin
+        fail($sformatf("BIST_FAIL_E%0d reads %h, expected %h", e, data, fault_bits));
+      end
       if (data != 0) note($sformatf("BIST_FAIL_E%0d reads %h", e, data));
     end
     read_register(BIST_FAIL_TOP, data);
-    if (data >> 16 != 0 || (data != 0) != (fault_expected && fault_engines == 0)) begin
+    if (exact_banks) begin
+      if (data != fault_banks) fail($sformatf("BIST_FAIL_TOP reads %h, expected %h", data, fault_banks));
+    end else if (data >> 16 != 0 || (data != 0) != (fault_expected && fault_engines == 0)) begin
       fail($sformatf("BIST_FAIL_TOP reads %h", data));
     end
+    if (data != 0) note($sformatf("BIST_FAIL_TOP reads %h", data));
 
     // Results cleared when mbist_en falls
     #(period_ns * real'($urandom_range(997, 1)) / 1000.0);

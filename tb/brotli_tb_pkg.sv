@@ -836,6 +836,16 @@ package brotli_tb_pkg;
                        record.number, offset - longint'(word_start), word, piece);
     endfunction
 
+    // Count the bits of the meta-block at the head of the egress that are still to come
+    function int bits_left_in_meta_block();
+      foreach (records[i]) begin
+        if (records[i].start <= consumed && consumed < records[i].start + longint'(records[i].length)) begin
+          return int'(records[i].start + longint'(records[i].length) - consumed);
+        end
+      end
+      return 0;
+    endfunction
+
     // Give the next beat, or 0 when its bits are not known yet
     function bit next_beat(output egress_beat_t beat);
       int available;
