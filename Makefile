@@ -65,12 +65,15 @@ include flow/brotli_engine/rules.mk
 include flow/brotli_engine/gds.mk
 include flow/brotli_encoder/rules.mk
 include flow/brotli_encoder/gds.mk
+include checks/timing.mk
+include checks/ir.mk
 
-# Scan shift through the chains of the placed netlists
+# Scan shift through the chains of the routed netlists
 # Each equivalence netlist rule also writes the full netlist with its scan outputs.
 .PHONY: scan-shift
 scan-shift: $(brotli_engine_EQUIV_NETLIST) $(brotli_encoder_EQUIV_NETLIST)
-	BUILD=$(BUILD) THREADS=4 tests/scan/run.sh engine top faults
+	BUILD=$(BUILD) THREADS=4 ENGINE_NETLIST=$(ENGINE_BUILD)/5_route.v TOP_NETLIST=$(TOP_BUILD)/5_route.v \
+	  tests/scan/run.sh engine top faults
 
 # Reference model
 .PHONY: model-test
@@ -99,7 +102,8 @@ ci: model-test
 	$(MAKE) four-state
 	$(MAKE) signoff-fast-brotli_engine signoff-fast-brotli_encoder
 	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-route brotli_engine-equiv brotli_engine-views
-	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-equiv
+	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-route brotli_encoder-gds brotli_encoder-equiv
+	$(MAKE) scan-shift
 	$(MAKE) signoff-early-brotli_engine signoff-early-brotli_encoder
 	@echo "ci: every step passed"
 
@@ -118,22 +122,29 @@ four-state:
 	@echo "four-state: every run passed"
 
 # Hand-off views
-# The engine is routed, so its views are complete; the top's wait for its
-# routing and GDS.
+# The engine's GDS, views, netlist and parasitics, and the top's GDS and
+# netlist with the constraints of both levels.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(BUILD)/brotli_engine/final.gds brotli_engine-views brotli_engine-equiv
-	@mkdir -p $(HANDOFF)/brotli_engine
+handoff: $(BUILD)/brotli_engine/final.gds brotli_engine-views brotli_engine-equiv $(BUILD)/brotli_encoder/final.gds brotli_encoder-equiv
+	@mkdir -p $(HANDOFF)/brotli_engine $(HANDOFF)/brotli_encoder
 	cp $(BUILD)/brotli_engine/final.gds $(HANDOFF)/brotli_engine/brotli_engine.gds
 	cp $(BUILD)/brotli_engine/views/brotli_engine.lef $(BUILD)/brotli_engine/views/brotli_engine_*.lib $(HANDOFF)/brotli_engine/
 	cp $(BUILD)/brotli_engine/5_route.v $(HANDOFF)/brotli_engine/brotli_engine.v
 	cp $(BUILD)/brotli_engine/5_route.spef $(HANDOFF)/brotli_engine/brotli_engine.spef
 	cp constraints/brotli_engine/*.sdc $(HANDOFF)/brotli_engine/
-	@echo "handoff: engine views in $(HANDOFF)/brotli_engine"
+	cp $(BUILD)/brotli_encoder/final.gds $(HANDOFF)/brotli_encoder/brotli_encoder.gds
+	cp $(BUILD)/brotli_encoder/5_route.v $(HANDOFF)/brotli_encoder/brotli_encoder.v
+	cp constraints/brotli_encoder/*.sdc $(HANDOFF)/brotli_encoder/
+	@echo "handoff: views in $(HANDOFF)"
 
 # Whole sign-off, outside CI
+# Each level's sign-off run, then the project's own checks on their
+# outputs.
 .PHONY: signoff
-signoff: handoff brotli_encoder-equiv scan-shift four-state
+signoff: handoff scan-shift four-state
 	signoff run signoff/brotli_engine.toml --out $(BUILD)/signoff/brotli_engine
 	signoff run signoff/brotli_encoder.toml --out $(BUILD)/signoff/brotli_encoder
+	$(MAKE) -j2 flat-timing
+	$(MAKE) flat-clocks slvt-share clock-ir
 

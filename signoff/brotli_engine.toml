@@ -1,5 +1,5 @@
 # Engine sign-off
-include = "signoff/brotli_engine.limits.toml"
+include = ["signoff/brotli_engine.limits.toml", "signoff/brotli_engine.landings.toml"]
 design = "designs/brotli_engine.json"
 patience = 3
 

@@ -125,10 +125,10 @@ $(TOP)-check: $(TOP_CHECK_DEF)
 	grep '^check:' $(TOP_CHECK_LOG) || true; exit $$status
 .PHONY: $(TOP)-check
 
-# Equivalence of the placed top with its RTL
+# Equivalence of the routed top with its RTL
 # The engines are compared at their pins. The netlist is written from the
-# placed database, scan chains included, and its copy for the check lacks
-# the scan outputs.
+# routed database, scan chains and clock tree included, and its copy for the
+# check lacks the scan outputs.
 brotli_encoder_EQUIV_OUT := $(TOP_BUILD)/equiv
 brotli_encoder_EQUIV_NETLIST := $(brotli_encoder_EQUIV_OUT)/in/netlist.v
 brotli_encoder_CLOCKS := clk axil_clk
@@ -136,10 +136,10 @@ brotli_encoder_CONSTANTS := scan_en=0
 brotli_encoder_REMOVE_PORTS := scan_out
 brotli_encoder_BLACKBOXES := brotli_engine
 
-$(brotli_encoder_EQUIV_NETLIST): $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/netlist.tcl
+$(brotli_encoder_EQUIV_NETLIST): $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/netlist.tcl
 	@echo "netlist: $@"
 	@mkdir -p $(@D)
-	@INPUT_DB=$< NETLIST=$(TOP_BUILD)/3_place.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_encoder_REMOVE_PORTS)" \
+	@INPUT_DB=$< NETLIST=$(TOP_BUILD)/5_route.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_encoder_REMOVE_PORTS)" \
 	$(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_BUILD)/netlist.log) \
 	  || { tail -20 $(TOP_BUILD)/netlist.log; exit 1; }
 

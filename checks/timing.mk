@@ -1,0 +1,85 @@
+# Flat timing, flat clock and SLVT checks
+
+FLAT_TOP_OUT ?= $(BUILD)/signoff/brotli_encoder
+FLAT_ENGINE_OUT ?= $(BUILD)/signoff/brotli_engine
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_OUT)/layout/final.v
+FLAT_MODES ?= func mbist shift
+FLAT_CORNERS ?= SS FF
+FLAT_THREADS ?= 2
+FLAT_NO_TOP_SPEF ?= 0
+CHECKS_BUILD ?= $(BUILD)/checks
+
+# Liberty of one corner, with the patched sequential files
+# The copies drop the when condition on the clock gates' first falling
+# CLK to GCLK arc. With it, the timer passes no rising edge through a gate
+# whose enable is held at 1, and the registers behind it go untimed.
+CHECKS_LIBERTY := $(CHECKS_BUILD)/liberty
+flat_liberty = $(filter-out %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib, \
+	$(foreach vt,LVT RVT SLVT,$(call cell_liberty,$(1),$(vt)))) \
+	$(foreach vt,LVT RVT SLVT,$(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(call macro_liberty,$(SRAM_MACROS))
+
+$(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib checks/timing.mk
+	@mkdir -p $(dir $@)
+	awk '/timing_type : combinational_fall;/ { fall = 1; print; next } \
+	     fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { fall = 0; dropped++; next } \
+	     { fall = 0; print } \
+	     END { if (dropped == 0) exit 1 }' $< > $@
+
+# Run one flat session
+# $(call flat_session,SCRIPT,MODE,CORNER,FOLDER) records the session's exit
+# status in FOLDER/status, so that every session reports before the check fails.
+define flat_session
+	@mkdir -p $(4)
+	@echo "flat: $(1) $(2) $(3), log in $(4)/sta.log"
+	@rm -f $(4)/status $(4)/summary.txt
+	@status=0; \
+	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4) \
+	FLAT_LIBERTY="$(call flat_liberty,$(3))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(3).spef FLAT_ENGINE_SPEF=$(FLAT_ENGINE_OUT)/parasitics/$(3).spef \
+	FLAT_NO_TOP_SPEF=$(FLAT_NO_TOP_SPEF) FLAT_SDC=$(FLAT_SDC_$(2)) \
+	FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/$(1) > $(4)/sta.log 2>&1 || status=$$?; \
+	echo $$status > $(4)/status; \
+	grep '^flat:' $(4)/sta.log | tail -n 4
+endef
+
+FLAT_SDC_func ?= constraints/brotli_encoder/func.sdc
+FLAT_SDC_mbist ?= constraints/brotli_encoder/mbist.sdc
+FLAT_SDC_shift ?= constraints/brotli_encoder/shift.sdc
+
+# Flat timing, one session a mode and corner
+FLAT_TIMING_SESSIONS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),flat-timing-$(m)-$(c)))
+.PHONY: flat-timing $(FLAT_TIMING_SESSIONS)
+$(FLAT_TIMING_SESSIONS): flat-timing-%: $(foreach c,$(FLAT_CORNERS),$(call flat_liberty,$(c)))
+	$(call flat_session,flat_timing.tcl,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECKS_BUILD)/timing/$*)
+
+flat-timing: $(FLAT_TIMING_SESSIONS)
+	@echo "flat-timing: summary"
+	@failed=0; \
+	for session in $(patsubst flat-timing-%,%,$(FLAT_TIMING_SESSIONS)); do \
+	  folder=$(CHECKS_BUILD)/timing/$$session; \
+	  if [ -s $$folder/summary.txt ]; then cat $$folder/summary.txt; else echo "$$session: no summary"; failed=1; fi; \
+	  if [ "$$(cat $$folder/status 2>/dev/null)" != 0 ]; then echo "$$session: FAIL"; failed=1; fi; \
+	done; \
+	if [ $$failed != 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
+	echo "flat-timing: PASS"
+
+# Flat clock insertion and skew at SS in the functional mode
+FLAT_INSERTION_LIMIT_PS ?= 650
+FLAT_SKEW_LIMIT_PS ?= 120
+.PHONY: flat-clocks
+flat-clocks: $(call flat_liberty,SS)
+	$(call flat_session,flat_clocks.tcl,func,SS,$(CHECKS_BUILD)/clocks)
+	@cat $(CHECKS_BUILD)/clocks/summary.txt 2>/dev/null || echo "flat-clocks: no summary"
+	@if [ "$$(cat $(CHECKS_BUILD)/clocks/status)" != 0 ]; then echo "flat-clocks: FAIL"; exit 1; fi
+	@echo "flat-clocks: PASS"
+
+# SLVT share of each level and of both together
+SLVT_LIMIT_PCT ?= 35
+.PHONY: slvt-share
+slvt-share:
+	python3 checks/slvt_share.py --top $(FLAT_TOP_NETLIST) --engine $(FLAT_ENGINE_NETLIST) \
+	  --limit $(SLVT_LIMIT_PCT) --report $(CHECKS_BUILD)/slvt_share.txt
