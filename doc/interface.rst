@@ -124,6 +124,10 @@ Resets
 Each reset input is synchronized to its own clock on both edges by two flops,
 and only the synchronized signal resets logic, gates the handshake outputs and
 is sent to the other domain.
+The ``clk`` domain's reset passes one more register stage, which holds a copy
+for the logic and one for each edge of the block, so its handshake outputs
+fall after the third ``clk`` edge of ``rst_n``, and the ``axil_clk`` ones after
+the second ``axil_clk`` edge of ``axil_rst_n``.
 Every ``ready`` and ``valid`` output of a domain is held at 0 while that
 domain's synchronized reset is asserted, so a port never accepts a transfer
 while the logic behind it is in reset.
@@ -152,8 +156,8 @@ while the logic behind it is in reset.
        ``s_axil_arready``, ``s_axil_rvalid`` and ``axil_irq`` are 0.
        Encoding goes on undisturbed.
 
-The lengths cover the two synchronizer flops, the registered copy that each
-engine receives, and a margin for the pipelines that the synchronous reset
+The lengths cover the synchronizer flops, the copy stage, the registered copy
+that each engine receives, and a margin for the pipelines that the synchronous reset
 clears.
 After a reset ends, ``s_axis_tready`` rises within 8 ``clk`` cycles, and the
 AXI4-Lite ready outputs rise within 4 ``axil_clk`` cycles.

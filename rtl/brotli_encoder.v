@@ -133,9 +133,9 @@ module brotli_encoder (
   wire                          top_bist_done;
 
   // Synchronize resets and the BIST enable
-  // The core synchronizer keeps one copy of its second stage for the logic
-  // and one for the handshake gates on each of the west, east and south
-  // edges, so that no edge waits on a wire from the others.
+  // The core synchronizer keeps one registered copy for the logic and one
+  // for the handshake gates on each of the west, east and south edges, so
+  // that no edge waits on a wire from the others.
   reset_sync #(
     .COPIES (4)
   ) u_core_reset_sync (

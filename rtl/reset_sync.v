@@ -8,19 +8,33 @@ module reset_sync #(
   output [COPIES-1:0] rst_sync_n
 );
 
-  reg              first;
-  reg [COPIES-1:0] second;
+  reg first;
+  reg second;
 
   // Synchronize both edges
   // No asynchronous clear, because no scan flop of the kit has one. The
-  // reset therefore reaches the logic two clock edges after the pin.
-  // Copies of the second stage let each edge of the block gate its
-  // handshake in the same cycle from a flop placed near it.
+  // first flop feeds the second alone, so that a late edge settles in one
+  // flop before anything uses it.
   always @(posedge clk) begin
     first <= rst_async_n;
-    second <= {COPIES{first}};
+    second <= first;
   end
 
-  assign rst_sync_n = second;
+  // Copy the reset for each edge of the block
+  // A third stage lets each edge gate its handshake from a flop placed near
+  // it, and every copy changes in the same cycle.
+  generate
+    if (COPIES == 1) begin : single
+      assign rst_sync_n = second;
+    end else begin : copied
+      reg [COPIES-1:0] copies;
+
+      always @(posedge clk) begin
+        copies <= {COPIES{second}};
+      end
+
+      assign rst_sync_n = copies;
+    end
+  endgenerate
 
 endmodule

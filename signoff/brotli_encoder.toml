@@ -48,6 +48,20 @@ model = ["sim/models/fakeram7_64x28.v"]
 name = "fakeram7_64x256"
 model = ["sim/models/fakeram7_64x256.v"]
 
+# Write data above the writable bits
+# Every writable register bit lies in bits 3:0, so the other data bits and
+# the strobes of byte lanes 1 to 3 reach no register.
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]",
+  "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+  "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+  "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+  "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+]
+reason = "the register map has writable bits only in bits 3:0, so wdata bits 31:4 and the strobes of byte lanes 1 to 3 are not read"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -57,7 +71,7 @@ reason = "the tester raises the BIST enable at any phase"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
-modes = ["func"]
+modes = ["func", "mbist"]
 reason = "each reset is synchronized on both edges by two flops of its own clock"
 
 # Scan

@@ -280,8 +280,8 @@ module brotli_encoder_tb;
       egress_waiting = 1'b0;
     end
 
-    // Check the held outputs from the third edge, since the synchronizers also delay the assertion
-    if (clk_reset_edges > 2) begin
+    // Check the held outputs from the fourth edge, since the synchronizer and its copy stage also delay the assertion
+    if (clk_reset_edges > 3) begin
       if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
         fail($sformatf("rst_n is asserted for %0d edges but tready %b, tvalid %b, mbist_done %b, mbist_fail %b",
                        clk_reset_edges, s_axis_tready, m_axis_tvalid, mbist_done, mbist_fail));
