@@ -29,3 +29,5 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 050,brotli_encoder,39376,clock,-362.1,-25727.9,11.0,n/a,n/a,n/a,458.3 x 596.4,75.8,74668,9715.4,15.9,050_top_clock_route.rst
 050,brotli_encoder,39376,global_route,-367.6,-15840.8,17.8,3610,0,n/a,458.3 x 596.4,75.9,77193,9919.9,15.4,050_top_clock_route.rst
 060,brotli_engine,42828,route,36.6,0.0,8.4,107,0,0,317.1 x 134.5,52.9,50002,7646.0,5.5,060_engine_ir_drop.rst
+073,brotli_encoder,39376,route,-411.9,-25139.8,3.0,n/a,0,0,458.3 x 596.4,n/a,76757,9972.4,11.4,071_ir_levels.rst
+074,brotli_engine,42828,route,31.3,0.0,9.6,541,0,0,317.1 x 134.5,52.2,50318,7645.2,3.2,071_ir_levels.rst

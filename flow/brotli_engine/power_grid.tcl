@@ -126,6 +126,79 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.16 2.1
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Add M5 straps over the context-map SRAMs
+# Each of these macros draws about 6 mA through M4 pins 96 nm wide, and the
+# drop along those pins to the nearest strap and down the straps from the M6
+# pins was over half of the engine's drop. A new strap pair goes halfway
+# between each two pairs over the macro, and spans only the macro and its
+# halo. This is done on the database because the grid generator cannot bound
+# a core strap in y, and a macro grid of its own cuts the core straps at the
+# halo and never reaches the M6 pins above the macro.
+set half_pair [expr {round((0.12 + 0.072) / 2 * $dbu)}]
+set halo [expr {round(2.16 * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top [expr {[$box yMax] + $halo}]
+
+    # Collect the straps and their vias over the macro
+    set straps [dict create VDD {} VSS {}]
+    set vias [dict create]
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                if {$x < $left || $x > $right || [$wire yMin] > $top || [$wire yMax] < $bottom} {
+                    continue
+                }
+                if {[$wire isVia]} {
+                    set via [$wire getBlockVia]
+                    if {$via ne "NULL" && [[$via getBottomLayer] getName] in {M4 M5} && $y >= $bottom && $y <= $top} {
+                        dict lappend vias $name,$x [list $via $y]
+                    }
+                } elseif {[[$wire getTechLayer] getName] eq "M5"} {
+                    dict lappend straps $name $x
+                }
+            }
+        }
+    }
+
+    # Draw a pair between each two pairs
+    # Each new strap takes the vias of the strap of its net to the west.
+    set pairs [lsort -integer -unique [lmap x [dict get $straps VDD] {expr {$x - $half_pair}}]]
+    for {set i 1} {$i < [llength $pairs]} {incr i} {
+        set west [lindex $pairs [expr {$i - 1}]]
+        set centre [expr {($west + [lindex $pairs $i]) / 2}]
+        foreach name {VDD VSS} side {1 -1} {
+            set x [expr {$centre + $side * $half_pair}]
+            set neighbour [expr {$west + $side * $half_pair}]
+            if {![dict exists $vias $name,$neighbour]} {
+                continue
+            }
+            set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+            set ys {}
+            foreach entry [dict get $vias $name,$neighbour] {
+                lassign $entry via y
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                lappend ys $y
+            }
+            odb::dbSBox_create $swire $m5 [expr {$x - round(0.06 * $dbu)}] [expr {[tcl::mathfunc::min {*}$ys] - round(0.2 * $dbu)}] \
+                [expr {$x + round(0.06 * $dbu)}] [expr {[tcl::mathfunc::max {*}$ys] + round(0.2 * $dbu)}] STRIPE
+            incr added
+        }
+    }
+}
+puts "power grid: $added M5 straps added over the context-map SRAMs"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
