@@ -18,10 +18,31 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps over everything
-# Each net has a strap every 10.8 um, so the engines' M6 pins are landed at
-# most 10.8 um apart, within the 15 um that the engine's own drop assumes.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 straps
+# Over the west strip and the engines each net has a strap every 5.4 um, so
+# that the engines' M6 pins are landed every 5.4 um. Each context-map SRAM
+# draws about 6 mA from 15 um of pin, and with landings 10.8 um apart the
+# drop along those pins alone took the engine past its limit. The dense set
+# ends on a whole 10.8 um period, so the east strip keeps its strap every
+# 10.8 um, which is enough for the top's own cells.
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set engine_right $core_left
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "brotli_engine"} {
+        set engine_right [expr {max($engine_right, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+    }
+}
+set dense_count [expr {2 * int(floor(($engine_right - $core_left - 2.0) / 10.8))}]
+set east_offset [expr {2.0 + $dense_count * 5.4}]
+set east_count [expr {int(floor(($core_right - $core_left - $east_offset - 5.944) / 10.8)) + 1}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 \
+    -number_of_straps $dense_count
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $east_offset \
+    -number_of_straps $east_count
+puts [format "power grid: %d M7 strap pairs at 5.4 um up to x = %.2f um, %d at 10.8 um east of it" \
+    $dense_count [expr {$core_left + $east_offset}] $east_count]
 
 # M8 and M9 mesh
 # The 2 um straps alternate VDD and VSS every 3.75 um, so each net has a

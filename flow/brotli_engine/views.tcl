@@ -23,7 +23,7 @@ puts "views: wrote $::env(VIEWS)/brotli_engine_$::env(CORNER).lib"
 # point. Abutting pieces the length of the top's strap pitch spread it over
 # the landings, as the engine's own grid does.
 set block [ord::get_db_block]
-set piece [ord::microns_to_dbu 10.8]
+set piece [ord::microns_to_dbu 5.4]
 foreach name {VDD VSS} {
     set bterm [$block findBTerm $name]
     foreach bpin [$bterm getBPins] {
