@@ -143,3 +143,99 @@ The maps in ``doc/images`` wait for the same run, since ``make ir-maps`` draws
 both levels together.
 The engine's maps of this run were drawn and checked by eye, and show the
 worst points at the context-map SRAMs.
+
+Landings every 5.4 um and more M5 over the context-map SRAMs
+-------------------------------------------------------------
+
+Runs 073 and 074 bring the engine back under its 0.72% limit while it is fed
+at the top's landings.
+The drop at the worst context-map SRAM of run 071 splits into about 2.7 mV
+along the M6 pin from the nearest landing, 0.5 mV in the M5 to M6 vias, up to
+1.5 mV down the M5 straps, and 1.5 to 3.5 mV in the M4 pins and their vias.
+Sign-off draws a macro's current from the middle of each of its M4 supply
+pins, so the current of each pin runs along 96 nm of M4 to the straps next
+to the middle of the macro.
+
+Run 073 changes the top's grid.
+Over the west strip and the engines, each net now has an M7 strap every
+5.4 um, so the engines' M6 pins are landed every 5.4 um, twice as often as
+before.
+The dense set ends on a whole 10.8 um period, and the east strip keeps its
+M7 straps as they were.
+``make engine-landings`` regenerated the feed points from this grid::
+
+   landings: every copy has the same VDD landings
+   landings: every copy has the same VSS landings
+   landings: VDD has 25 of 25 pins landed, at most 5.40 um apart and 5.07 um from a pin end
+   landings: VSS has 25 of 25 pins landed, at most 5.40 um apart and 2.37 um from a pin end
+   landings: 1450 feed points on VDD
+   landings: 1475 feed points on VSS
+
+Run 074 changes the engine's grid.
+A strap pair now goes halfway between each two M5 pairs over every
+context-map SRAM, a pair every 0.675 um, with the same vias as its
+neighbour onto the M4 and M6 pins.
+The new straps span only the macro and its halo, so the rows above keep
+their M5 tracks.
+The grid script draws them on the database after the grid generator,
+because the generator cannot bound a core strap in y, and a macro grid of
+its own cuts the core straps at the halo and never reaches the M6 pins
+above the macro.
+Wider straps of 312 nm with four-cut vias were also tried.
+The same solver, run by hand on that layout, modelled each wide strap as a
+broken chain of nodes and gave 6.18 mV at lane 5, worse than the narrow
+straps, so they were dropped.
+
+``signoff run signoff/brotli_engine.toml --only power,ir`` on runs 073 and
+074 together took 17 minutes::
+
+   PASS  power        3 of 3 items passed, 339 s
+   PASS  ir           2 of 2 items passed, 694 s
+           note: static, with ideal supplies: VDD at the 1450 points of power.sources; VSS at the 1475 points of power.sources
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 071
+     - Runs 073 and 074
+   * - Static drop, VDD
+     - 1.033%
+     - 0.695%
+   * - Static drop, VSS
+     - 1.101%
+     - 0.661%
+   * - Worst instance, VDD
+     - 6.51 mV, lane 4 context map
+     - 4.38 mV, lane 3 context map
+   * - Worst instance, VSS
+     - 6.94 mV, lane 0 context map
+     - 4.17 mV, lane 4 context map
+   * - Worst standard cell, VDD (a clock buffer)
+     - 0.393%
+     - 0.369%, ``clkbuf_leaf_154_clk``
+   * - Worst standard cell, VSS (a clock buffer)
+     - 0.380%
+     - 0.334%, ``clkbuf_leaf_126_clk``
+   * - Instances over 0.72%
+     - 6
+     - 0
+   * - Power at the virus window
+     - 98.5 mW
+     - 98.3 mW
+
+The engine routes with no violations and no overflow, and the floorplan and
+scan check passes.
+Gcell edges above the adjusted capacity rose from 107 to 541, and setup slack
+at routing is 31.3 ps against 36.6 ps.
+The top routes with no violations on its new grid, with the current engine
+views.
+Its setup slack at placement was -406 ps, on a path from
+``u_engine0/scan_out[7]`` to its port.
+That path came from a trial SDC without the functional false path on
+``scan_out``, not from the grid, and the grid change is taken (run 080).
+
+Both rails now pass, but with 0.025 and 0.059 points of margin, short of
+the 0.65% aimed at.
+The drop that remains is mostly along the M4 pins near the middle of each
+macro and down the M5 straps from the two M6 pins over it.

@@ -74,6 +74,13 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset is synchronized on both edges by two flops of its own clock"
 
+# Scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "mbist"]
+reason = "the tester holds scan_in still outside shift, and it reaches only scan inputs that scan_en leaves unselected"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

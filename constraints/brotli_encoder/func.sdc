@@ -103,3 +103,10 @@ set_max_delay -ignore_clock_latency -from $async_clk_inputs $clk_bound
 set_max_delay -ignore_clock_latency -from [get_ports axil_rst_n] $axil_bound
 set_false_path -hold -from $async_clk_inputs
 set_false_path -hold -from [get_ports axil_rst_n]
+
+# Leave the scan ports out of this mode
+# scan_in reaches only the scan inputs of the chains, which scan_en holds
+# unselected, and scan_out only shows the last flop of each chain, so neither
+# carries data here. The shift mode times both.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -26,16 +26,20 @@ stitch_scan_chains 64 12 800 scan_in scan_out $::env(SCAN_SKIP)
 write_scan_chains $reports/scan_chains.txt
 
 # Buffer the ports and repair slew, load and fanout
-# test_mode and scan_en are constant in the functional mode, which would
-# leave their nets unbuffered, yet each reaches every clock gate or scan
-# flop. Their case analysis is lifted for these two steps only.
+# test_mode, scan_en and the BIST enable are constant in the functional
+# mode, which would leave their nets unbuffered, yet each reaches every
+# clock gate, scan flop or bank. Their case analysis is lifted for these two
+# steps only.
 puts "place: repair design"
 estimate_parasitics -placement
 set test_controls [get_ports {test_mode scan_en}]
+set bist_enable [get_pins u_mbist_sync?second*/QN]
 unset_case_analysis $test_controls
+unset_case_analysis $bist_enable
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_controls
+set_case_analysis 1 $bist_enable
 
 # Report the scan enable tree
 set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
