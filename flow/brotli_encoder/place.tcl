@@ -12,6 +12,28 @@ file mkdir $reports
 puts "place: checking the constraints"
 check_setup -verbose
 
+# Keep logic out of the channels between engines
+# Every wire between the west and east strips runs through these channels,
+# and cells placed in them, most at the east mouths, left more wires there
+# than the router could fit. Soft blockages keep global placement out while
+# the clock and repair buffers may still go in.
+set block [ord::get_db_block]
+set engine_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "brotli_engine"} {
+        set box [$inst getBBox]
+        lappend engine_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set engine_boxes [lsort -integer -index 1 $engine_boxes]
+for {set i 1} {$i < [llength $engine_boxes]} {incr i} {
+    lassign [lindex $engine_boxes [expr {$i - 1}]] left - right lower_top
+    set upper_bottom [lindex $engine_boxes $i 1]
+    set blockage [odb::dbBlockage_create $block $left $lower_top [expr {$right + [ord::microns_to_dbu 8.0]}] $upper_bottom]
+    $blockage setSoft
+}
+puts "place: soft blockages over [expr {[llength $engine_boxes] - 1}] channels"
+
 # Place globally
 # The engines and banks take most of the core, so the top's cells fill the
 # strips and channels. Timing-driven, because the engine ports leave about
@@ -26,20 +48,16 @@ stitch_scan_chains 64 12 800 scan_in scan_out $::env(SCAN_SKIP)
 write_scan_chains $reports/scan_chains.txt
 
 # Buffer the ports and repair slew, load and fanout
-# test_mode, scan_en and the BIST enable are constant in the functional
-# mode, which would leave their nets unbuffered, yet each reaches every
-# clock gate, scan flop or bank. Their case analysis is lifted for these two
-# steps only.
+# test_mode and scan_en are constant in the functional mode, which would
+# leave their nets unbuffered, yet each reaches every clock gate or scan
+# flop. Their case analysis is lifted for these two steps only.
 puts "place: repair design"
 estimate_parasitics -placement
 set test_controls [get_ports {test_mode scan_en}]
-set bist_enable [get_pins u_mbist_sync?second*/QN]
 unset_case_analysis $test_controls
-unset_case_analysis $bist_enable
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_controls
-set_case_analysis 1 $bist_enable
 
 # Report the scan enable tree
 set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]

@@ -38,7 +38,7 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 puts "route: repair timing"
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
