@@ -431,7 +431,9 @@ The engine grid has M1 and M2 rails and M5 and M6 straps, denser over the
 packer and the literal-code SRAMs, with its pins on M6.
 The engine's analysis is fed where the top's M7 straps land on those pins, so
 that the drop along its M6 straps is counted.
-The top's M7 straps over the engines are at most 15 um apart.
+The top's M7 straps over the west strip and the engines come every 5.4 um
+for each net, within the 15 um allowed, because the engine's context-map SRAMs
+missed the engine's limit with landings 10.8 um apart (runs 071 and 073).
 M8 and M9 carry 2 um VDD and VSS straps about 7 to 8 um apart, with at least
 two M9 straps under each bump, and each bump is a set of feed points on the M9
 straps under its 16 um pad.
@@ -510,3 +512,36 @@ The planned size is corrected to 42,300 cells an engine and 39,300 in the top,
 about 209,000 cells for the block against the 300,000 of the estimate.
 The locked cell ceilings (134,000 an engine, 60,000 in the top) are
 unaffected.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``535328c`` ("Give the core reset synchronizer's
+first flop a single load, and time the scan ports in every mode").
+A later RTL change needs a reason from a sign-off report, a review or a
+failing test, and is recorded with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at the freeze
+     - Engine
+     - Top
+   * - Synthesized cells
+     - 42,810
+     - 39,340 of its own
+   * - Outline
+     - 319.3 × 136.6 um
+     - 460.5 × 598.6 um (1.30:1)
+   * - Utilization after placement
+     - 52.9% (sign-off, run 082)
+     - 75.9% (sign-off, run 080)
+   * - Line and branch coverage
+     - 99.1% and 98.3%
+     - 99.3% and 98.6% (run 072)
+
+The known open items at the freeze are the memory BIST mode's setup into the
+staging banks, the unbuffered BIST select and the engine's utilization, all in
+the pending list of the sign-off configuration.
+

@@ -31,3 +31,6 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 060,brotli_engine,42828,route,36.6,0.0,8.4,107,0,0,317.1 x 134.5,52.9,50002,7646.0,5.5,060_engine_ir_drop.rst
 073,brotli_encoder,39376,route,-411.9,-25139.8,3.0,n/a,0,0,458.3 x 596.4,n/a,76757,9972.4,11.4,071_ir_levels.rst
 074,brotli_engine,42828,route,31.3,0.0,9.6,541,0,0,317.1 x 134.5,52.2,50318,7645.2,3.2,071_ir_levels.rst
+080,brotli_encoder,39340,route,0.3,0.0,12.7,2749,0,0,458.3 x 596.4,75.9,76405,10062.1,16.2,080_top_first_signoff.rst
+081,brotli_encoder,39340,route,-43.4,-1283.6,8.7,1791,0,0,458.3 x 596.4,75.9,80500,10243.3,10.3,081_top_route.rst
+082,brotli_engine,42810,signoff,40.9,0.0,9.3,n/a,0,0,317.1 x 134.5,52.9,50549,7669.7,n/a,082_engine_signoff_landings.rst

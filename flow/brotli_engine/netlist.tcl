@@ -3,8 +3,9 @@
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
-# Write the placed netlist with its scan chains
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)
+# Write the netlist with its scan chains
+# Taps and fillers have no function, and simulation has no model for them.
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(NETLIST)
 puts "netlist: wrote $::env(NETLIST)"
 
 # Write a copy without the scan outputs
@@ -22,5 +23,5 @@ foreach port $::env(REMOVE_PORTS) {
 if {$removed == 0} {
     error "netlist: no port matches $::env(REMOVE_PORTS)"
 }
-write_verilog -remove_cells {TAPCELL*} $::env(EQUIVALENCE_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(EQUIVALENCE_NETLIST)
 puts "netlist: wrote $::env(EQUIVALENCE_NETLIST) without $removed ports"
