@@ -12,45 +12,52 @@ context-modeled codes from per-lane SRAMs.
 AXI4-Lite at half the core clock configures the block.
 The chip carries two such blocks.
 
-![The top level after placement (run 023, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
+![The top level after placement (run 081, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
 
 **The block is not signed off.** The engine (`brotli_engine`) passes a whole
-sign-off run (SIGNOFF PASS, run 060, record `runs/042_engine_signoff_pass.rst`),
-with its IR drop fed over its own pins rather than at the top's landings. The
-top is placed, and its clock tree and routing stages exist but miss their
-budgets; it has no GDS yet. `signoff/pending` lists every known miss.
+sign-off run, fed at the top's M7 landings (SIGNOFF PASS, run 082, record
+`runs/082_engine_signoff_landings.rst`). The top (`brotli_encoder`) is
+routed, merged into a GDS with the engines and taken through a whole
+sign-off run (run 083, record `runs/083_top_signoff.rst`), which leaves
+setup and hold misses, the unbuffered BIST select and the flat checks open.
+`signoff/pending` lists every known miss with its figure. The RTL is frozen
+(see the plan, section "RTL freeze").
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +40.7 ps routed, on extracted parasitics (sign-off); top +3.5 ps at placement with ideal clocks | runs 060, 023 |
-| Hold, SS and FF | 10 ps uncertainty | engine +8.2 ps, worst of every mode and corner (sign-off); top +26.9 ps at SS, ideal clocks | runs 060, 023 |
-| Cells, engine | 67,000 planned (134,000 ceiling) | 42,828 synthesized, 48,881 placed | run 008 |
-| Cells, top's own | 30,000 planned (60,000 ceiling) | 39,254 synthesized, 71,222 placed | runs 016, 023 |
+| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +40.9 ps; top -32.2 ps in the functional mode and -1,187 ps in the memory BIST mode (missed); flat -32.2 ps (missed) | runs 082, 083 |
+| Hold, SS and FF | 10 ps uncertainty | engine +9.3 ps; top -0.75 ps at FF on 12 ingress inputs and -50.5 ps in shift on one scan input (missed); flat -15.5 ps at FF on the engine writes into the banks (missed) | runs 082, 083 |
+| Cells, engine | 67,000 planned (134,000 ceiling) | 42,810 synthesized, 50,549 placed | run 082 |
+| Cells, top's own | 30,000 planned (60,000 ceiling) | 39,340 synthesized, 80,500 placed | run 083 |
 | SRAMs | 88 | 88 (18 an engine at six lanes, 16 banks) | run 006 |
-| SLVT share | at most 35% | engine 7.9% at placement, top 3.0% at synthesis | runs 008, 016 |
-| Engine utilization at start | 62% | 48.8% (52.3% placed); missed, see the plan | run 008 |
-| Outline | 1.3:1 portrait | 460.5 x 598.6 um (1.30) | run 023 |
-| Channels between engines | at most 12 um | 9.96 to 10.06 um | run 023 |
-| Scan chains | at most 800 flops | engine 16 of at most 641; top 11 of at most 756 on clk and 1 of 81 on axil_clk | runs 007, 023 |
-| Throughput N/M | at most 1.0 | 2,728 / 2,772 = 0.984 | bench `test=workload,seed=9` |
-| Clock insertion and skew | 650 ps, 120 ps flat | engine alone 228 ps and 27 ps; top trial tree 398 ps to the engine pins against 230, skew 193 ps (missed) | runs 031, 050 |
-| Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.707% (VDD) and 0.698% (VSS), fed over its M6 pins; top and clock cells not run | run 060 |
-| Power at the virus window | more than the sustained run | engine 98.5 mW at the virus window against 45.0 mW over the whole sustained run (SRAMs from Liberty, estimates) | run 060 |
-| DRC and LVS | no error beyond a stock block's | engine clean on its merged GDS (SRAMs as black boxes); top has no GDS | run 060 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 90% and 95%; top 28 of 30 and 18 of 20 | runs 060, 040 |
+| SLVT share | at most 35% at each level and together | engine 4.99%, top 10.28%, both levels 6.50% | run 083, `make slvt-share` |
+| Engine utilization at start | 62% | 48.8% (52.9% placed); missed, see the plan | run 082 |
+| Outline | 1.3:1 portrait | 460.5 x 598.6 um (1.30) | run 083 |
+| Scan chains | at most 800 flops | engine 16 of at most 641; top 11 of at most 756 on clk and 1 of 81 on axil_clk; every chain shifts in simulation on the routed netlists | `make scan-shift` |
+| Throughput N/M | at most 1.0 | 2,728 / 2,775 = 0.983 | bench `test=workload,seed=9` |
+| Clock insertion, flat | 650 ps | 519.9 ps on clk, 507.4 ps on axil_clk | `make flat-clocks` |
+| Clock skew, flat | 120 ps | 159.4 ps between a register and a clock gate in engine 0, 136.3 ps spread over all sinks (missed) | `make flat-clocks` |
+| Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.696% fed at the landings; top 1.27% (VDD) and 1.35% (VSS) from the bumps; both levels added at the clock cells 1.349% worst (a bank clock gate), 0 of 1,519 clock cells over | runs 082, 083, `make clock-ir` |
+| Power at the virus window | more than the sustained run | engine 98.6 mW; top TOPPOWER with the four engines (SRAMs from Liberty, estimates) | runs 082, 083 |
+| DRC and LVS | no error beyond a stock block's | engine and top clean on their merged GDS (SRAMs as black boxes, engines traced to their pins at the top) | runs 082, 083 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | runs 072, 082, 083 |
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's decode test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, the engine's flow through detailed routing and the top's through placement, with their floorplan checks and equivalence proofs of the last netlists, and `signoff run --early` on both placed layouts |
+| `make ci` | The test command: the model's decode test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (34 minutes on a clean clone here) |
 | `make brotli_engine-route` | Engine from synthesis through detailed routing |
-| `make brotli_encoder-place` | Top level through placement (builds the engine's views first) |
+| `make brotli_encoder-route` | Top level through detailed routing (builds the engine's views first) |
+| `make handoff` | Both levels' GDS, the engine's views, netlists and constraints in `build/handoff` |
+| `make signoff` | Both whole sign-off runs, then the flat timing, flat clock, SLVT and clock-cell IR checks |
 | `make model-test` | The reference model's decode test |
-| `make scan-shift` | Scan shift through every chain of both levels' netlists (about 10 minutes) |
-| `signoff run signoff/brotli_engine.toml` | The engine's whole sign-off run (about 12 minutes) |
+| `make scan-shift` | Scan shift through every chain of both levels' routed netlists (about 5 minutes) |
+| `make flat-timing flat-clocks slvt-share clock-ir ir-maps` | The project's own checks on both sign-off outputs (`checks/README.rst`, `checks/ir_README.rst`) |
+| `signoff run signoff/brotli_engine.toml` | The engine's whole sign-off run (about 14 minutes) |
+| `signoff run signoff/brotli_encoder.toml` | The top's whole sign-off run (about 110 minutes) |
 
 The required tools are the installed `signoff` command, which is the
 project's sign-off, and the team's synthesis, layout, simulation and
@@ -70,7 +77,8 @@ the model's decode test).
 | `tb/` | The self-checking top-level testbench |
 | `tests/` | The model's decode test, the case files and the units' own tests |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | Floorplan, power grid, scan and placement scripts of each level |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and GDS scripts of each level |
+| `checks/` | The project's own checks: flat timing and clocks, SLVT share, clock-cell IR and drop maps |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `runs/` | The run table and the records of the runs that decided something |
 | `tools/` | Everything that names the team's tools |
