@@ -99,8 +99,8 @@ The results name the records in ``runs/`` of the runs that gave them.
      - A two-flop synchronizer for ``mbist_en``, a crossing entry for the pin,
        and case analysis on the synchronized net
      - ``test=bist`` (random phase), ``test=bist_fault``, the crossings check
-     - The runs pass (run 072). Open: the top's crossings check waits for its
-       final netlist
+     - Pass. The runs pass (run 072), and the top's crossings check passes
+       on its routed netlist (run 083)
    * - R10
      - A 1.5% top and 0.7% engine split passes each level but gives 2.2% at a
        clock gate against 1.6%, and the engine fed over all its pins left out
@@ -109,17 +109,17 @@ The results name the records in ``runs/`` of the runs that gave them.
      - The levels share 2.4% as 1.68% and 0.72%; a project script adds both
        levels at every clock cell; the engine is fed at the M7 landings
      - Sign-off IR at both levels and the clock-cell IR script
-     - Open. Fed at the top's M7 landings, the engine drops 1.03% on VDD and
-       1.10% on VSS against 0.72% (run 071). The top's IR is not analysed
-       yet, so the clock-cell sum has no top figure
+     - Pass. Fed at the top's M7 landings every 5.4 um, the engine drops
+       0.696% (run 082); the top drops 1.27% and 1.35% (run 083); both levels
+       added reach 1.349% at the worst clock cell (``make clock-ir``, run 083)
    * - R11
      - One 2 um strap a bump row drops about 3.1% in M8 and M9 alone
      - High
      - 2 um VDD and VSS straps 7 to 8 um apart on M8 and M9, two M9 straps
        under each bump, M7 over the engines at most 15 um apart
      - The top's first IR run on the placed grid
-     - Open. The top's grid is built but not analysed, since the top has no
-       routed database
+     - Pass. The top drops 1.27% on VDD and 1.35% on VSS against 1.68% on its
+       routed database, fed at the bumps (run 083)
    * - R12
      - At 115,000 cells no lane count in range came within 15%, so six stayed
        and the level could not be signed off
@@ -145,8 +145,9 @@ The results name the records in ``runs/`` of the runs that gave them.
      - Budget lines for OCV, the top's tree branched from the H-tree root,
        LVT trunk buffers
      - The flat insertion and skew script after clock tree synthesis
-     - Open. The flat insertion and skew script runs (run 070), but the top
-       has no clock tree yet, so it has no figure to judge
+     - Open. Flat insertion is 519.9 ps against 650 ps, but flat skew is
+       159.4 ps against 120 ps, between a register and a clock gate in an
+       engine (run 083)
 
 Second review
 -------------
@@ -172,8 +173,8 @@ Second review
        goes to the other domain; the minimum lengths include its delay
      - ``test=resets`` (reset in each ``clk`` phase of an ``axil_clk``
        cycle), the crossings check
-     - The runs pass (run 072). Open: the top's crossings check waits for its
-       final netlist
+     - Pass. The runs pass (run 072), and the top's crossings check passes
+       with the reset synchronizer's first flop feeding one flop (run 083)
    * - S2
      - The cache holds 10, 50, 12, 90 and the next distance is 12; hardware
        that compares the four entries first emits symbol 2, which a match
