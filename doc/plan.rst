@@ -530,13 +530,13 @@ failing test, and is recorded with that reason.
      - Top
    * - Synthesized cells
      - 42,810
-     - 39,340 of its own
+     - 39,517 of its own
    * - Outline
      - 319.3 × 136.6 um
      - 460.5 × 598.6 um (1.30:1)
    * - Utilization after placement
      - 52.9% (sign-off, run 082)
-     - 75.9% (sign-off, run 080)
+     - 76.0% (sign-off, run 083)
    * - Line and branch coverage
      - 99.1% and 98.3%
      - 99.3% and 98.6% (run 072)

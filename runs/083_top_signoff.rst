@@ -5,7 +5,10 @@ Run 083 is a whole ``signoff run signoff/brotli_encoder.toml --record`` on
 the routed top of run 081, with the engine of run 082 (SIGNOFF PASS), from a
 clean checkout of commit "Keep placement out of the channels between
 engines".
-It took about 110 minutes.
+It took about 112 minutes and ended SIGNOFF OPEN: 27 checks pass, and slack
+and electrical are open on their pending rows.
+Power at the virus window is 488.6 mW, of which the engines' runs give 394.6
+mW; the top's own clock latency is 472 ps and its skew 56 ps.
 The project's own checks then ran on both levels' sign-off outputs.
 
 Sign-off

@@ -34,3 +34,4 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 080,brotli_encoder,39340,route,0.3,0.0,12.7,2749,0,0,458.3 x 596.4,75.9,76405,10062.1,16.2,080_top_first_signoff.rst
 081,brotli_encoder,39340,route,-43.4,-1283.6,8.7,1791,0,0,458.3 x 596.4,75.9,80500,10243.3,10.3,081_top_route.rst
 082,brotli_engine,42810,signoff,40.9,0.0,9.3,n/a,0,0,317.1 x 134.5,52.9,50549,7669.7,n/a,082_engine_signoff_landings.rst
+083,brotli_encoder,39517,signoff,-32.2,-352.8,-50.5,n/a,0,0,458.3 x 596.4,76.0,80500,10243.3,10.3,083_top_signoff.rst

@@ -19,7 +19,8 @@ sign-off run, fed at the top's M7 landings (SIGNOFF PASS, run 082, record
 `runs/082_engine_signoff_landings.rst`). The top (`brotli_encoder`) is
 routed, merged into a GDS with the engines and taken through a whole
 sign-off run (run 083, record `runs/083_top_signoff.rst`), which leaves
-setup and hold misses, the unbuffered BIST select and the flat checks open.
+setup and hold misses, the unbuffered BIST select and the flat checks open
+(SIGNOFF OPEN: 27 checks pass, slack and electrical are open).
 `signoff/pending` lists every known miss with its figure. The RTL is frozen
 (see the plan, section "RTL freeze").
 
@@ -30,7 +31,7 @@ setup and hold misses, the unbuffered BIST select and the flat checks open.
 | Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +40.9 ps; top -32.2 ps in the functional mode and -1,187 ps in the memory BIST mode (missed); flat -32.2 ps (missed) | runs 082, 083 |
 | Hold, SS and FF | 10 ps uncertainty | engine +9.3 ps; top -0.75 ps at FF on 12 ingress inputs and -50.5 ps in shift on one scan input (missed); flat -15.5 ps at FF on the engine writes into the banks (missed) | runs 082, 083 |
 | Cells, engine | 67,000 planned (134,000 ceiling) | 42,810 synthesized, 50,549 placed | run 082 |
-| Cells, top's own | 30,000 planned (60,000 ceiling) | 39,340 synthesized, 80,500 placed | run 083 |
+| Cells, top's own | 30,000 planned (60,000 ceiling) | 39,517 synthesized, 80,500 placed | run 083 |
 | SRAMs | 88 | 88 (18 an engine at six lanes, 16 banks) | run 006 |
 | SLVT share | at most 35% at each level and together | engine 4.99%, top 10.28%, both levels 6.50% | run 083, `make slvt-share` |
 | Engine utilization at start | 62% | 48.8% (52.9% placed); missed, see the plan | run 082 |
@@ -40,7 +41,7 @@ setup and hold misses, the unbuffered BIST select and the flat checks open.
 | Clock insertion, flat | 650 ps | 519.9 ps on clk, 507.4 ps on axil_clk | `make flat-clocks` |
 | Clock skew, flat | 120 ps | 159.4 ps between a register and a clock gate in engine 0, 136.3 ps spread over all sinks (missed) | `make flat-clocks` |
 | Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.696% fed at the landings; top 1.27% (VDD) and 1.35% (VSS) from the bumps; both levels added at the clock cells 1.349% worst (a bank clock gate), 0 of 1,519 clock cells over | runs 082, 083, `make clock-ir` |
-| Power at the virus window | more than the sustained run | engine 98.6 mW; top TOPPOWER with the four engines (SRAMs from Liberty, estimates) | runs 082, 083 |
+| Power at the virus window | more than the sustained run | engine 98.6 mW; top 488.6 mW with the four engines' runs (SRAMs from Liberty, estimates) | runs 082, 083 |
 | DRC and LVS | no error beyond a stock block's | engine and top clean on their merged GDS (SRAMs as black boxes, engines traced to their pins at the top) | runs 082, 083 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | runs 072, 082, 083 |
 
