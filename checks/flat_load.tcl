@@ -86,7 +86,7 @@ if {!$::top_spef_missing && $unannotated > $unannotated_limit} {
 
 # Read the top's constraints
 # The SDC places its port budgets at the mean clock arrival of the built
-# tree, which the helper it sources measures only when told the tree exists.
+# tree, which the procedures it sources measure only when told the tree exists.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
