@@ -125,3 +125,9 @@ endef
 # so an output that stays unknown after reset fails the bench's own check.
 four_state = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 \
 	&& tail -1 $(4) | grep -qx 'BENCH PASS' || { tail -5 $(4); exit 1; }
+
+# Simulation
+# $(call simulate,FILELIST,TOP,LOG) runs a self-checking test, which fails
+# on its own $error.
+simulate = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 \
+	|| { tail -5 $(3); exit 1; }
