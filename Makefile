@@ -56,6 +56,7 @@ help:
 	@echo "make brotli_encoder-equiv     equivalence of the placed top with its RTL"
 	@echo "make scan-shift               scan shift through the chains of both placed netlists"
 	@echo "make handoff                  the engine's GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make length-codes          length code unit test over every 16-bit value"
 	@echo "make signoff                  every level's whole sign-off run and the project's own checks"
 	@echo "make pictures                 copy both placement pictures into doc/images"
 	@echo "THREADS=$(THREADS) BUILD=$(BUILD)"
@@ -99,13 +100,23 @@ signoff-early-brotli_encoder: $(BUILD)/brotli_encoder/3_place.def
 # Continuous integration
 .PHONY: ci
 ci: model-test
-	$(MAKE) four-state
+	$(MAKE) length-codes four-state
 	$(MAKE) signoff-fast-brotli_engine signoff-fast-brotli_encoder
 	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-route brotli_engine-equiv brotli_engine-views
 	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-route brotli_encoder-gds brotli_encoder-equiv
 	$(MAKE) scan-shift
 	$(MAKE) signoff-early-brotli_engine signoff-early-brotli_encoder
 	@echo "ci: every step passed"
+
+# Length code unit test
+# Every 16-bit value goes through the insert, copy and block count tables.
+.PHONY: length-codes
+length-codes:
+	@mkdir -p $(BUILD)/length_codes
+	@printf '%s\n' rtl/length_code.v tests/unit/length/length_code_tb.sv > $(BUILD)/length_codes/files.f
+	@echo "length codes: insert, copy and block count tables"
+	@$(call simulate,$(BUILD)/length_codes/files.f,length_code_tb,$(BUILD)/length_codes/run.log)
+	@tail -1 $(BUILD)/length_codes/run.log
 
 # Four-state runs of the bench
 FOUR_STATE_RUNS := registers resets
