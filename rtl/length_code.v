@@ -99,8 +99,8 @@ module length_code #(
           5'd21:   base = 16'd1265;
           5'd22:   base = 16'd2289;
           5'd23:   base = 16'd4337;
-          5'd24:   base = 16'd8465;
-          default: base = 16'd16657;
+          5'd24:   base = 16'd8433;
+          default: base = 16'd16625;
         endcase
       end
     end
