@@ -131,6 +131,7 @@ module brotli_encoder (
   wire                          bist_expected;
   wire                          bist_clear;
   wire                          top_bist_done;
+  wire [15:0]                   bank_fail;
 
   // Synchronize resets and the BIST enable
   // The core synchronizer keeps one registered copy for the logic and one
@@ -359,7 +360,7 @@ module brotli_encoder (
         .bist_check    (bist_check),
         .bist_expected (bist_expected),
         .bist_clear    (bist_clear),
-        .bist_fail     (bist_fail_top[b]),
+        .bist_fail     (bank_fail[b]),
         .write_enable  (stage_we[b / 4]),
         .write_address (stage_addr[8*(b / 4) +: 8]),
         .write_data    (stage_wdata[512*(b / 4) + 128*(b % 4) +: 128]),
@@ -382,6 +383,8 @@ module brotli_encoder (
     .bist_check    (bist_check),
     .bist_expected (bist_expected),
     .bist_clear    (bist_clear),
+    .bank_fail     (bank_fail),
+    .fail_map      (bist_fail_top),
     .done          (top_bist_done)
   );
 

@@ -25,26 +25,53 @@ module staging_bank (
   output [127:0] read_data
 );
 
-  reg  fail;
-  reg  check;
-  reg  expected;
-  wire access;
-  wire mismatch;
+  reg        port_mode;
+  reg        port_ce;
+  reg        port_we;
+  reg  [7:0] port_addr;
+  reg        port_value;
+  reg        clear;
+  reg        fail;
+  reg        check;
+  reg        expected;
+  wire       access;
+  wire       mismatch;
 
   // Share the port between the engine and the stitcher
   // The engine never writes a bank while the stitcher reads it, because it
   // gets its next meta-block only after the stitcher has released it.
   assign access = write_enable | read_enable;
 
+  // Copy the BIST port beside the macro
+  // Each bank keeps its own copy of the mode, which selects every bit of the
+  // macro port, so the controller's wires to the banks end at flops.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_mode <= 1'b0;
+      port_ce <= 1'b0;
+      port_we <= 1'b0;
+      port_addr <= 8'd0;
+      port_value <= 1'b0;
+      clear <= 1'b1;
+    end else begin
+      port_mode <= bist_mode;
+      port_ce <= bist_ce;
+      port_we <= bist_we;
+      port_addr <= bist_addr;
+      port_value <= bist_value;
+      clear <= bist_clear;
+    end
+  end
+
   sram_256x128 u_sram (
     .clk          (clk),
     .clock_enable (access | gate_open),
     .test_mode    (test_mode),
-    .bist_mode    (bist_mode),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_value   (bist_value),
+    .bist_mode    (port_mode),
+    .bist_ce      (port_ce),
+    .bist_we      (port_we),
+    .bist_addr    (port_addr),
+    .bist_value   (port_value),
     .ce           (access),
     .we           (write_enable),
     .addr         (read_enable ? read_address : write_address),
@@ -69,7 +96,7 @@ module staging_bank (
   assign mismatch = |(read_data ^ {128{expected}});
 
   always @(posedge clk) begin
-    if (!rst_n || bist_clear) begin
+    if (!rst_n || clear) begin
       fail <= 1'b0;
     end else if (check && mismatch) begin
       fail <= 1'b1;
