@@ -35,3 +35,4 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 081,brotli_encoder,39340,route,-43.4,-1283.6,8.7,1791,0,0,458.3 x 596.4,75.9,80500,10243.3,10.3,081_top_route.rst
 082,brotli_engine,42810,signoff,40.9,0.0,9.3,n/a,0,0,317.1 x 134.5,52.9,50549,7669.7,n/a,082_engine_signoff_landings.rst
 083,brotli_encoder,39517,signoff,-32.2,-352.8,-50.5,n/a,0,0,458.3 x 596.4,76.0,80500,10243.3,10.3,083_top_signoff.rst
+086,brotli_engine,42575,signoff,34.6,0.0,0.9,n/a,0,0,317.1 x 134.5,53.1,50942,7722.5,5.4,086_engine_length_codes.rst
