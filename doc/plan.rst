@@ -545,3 +545,24 @@ The known open items at the freeze are the memory BIST mode's setup into the
 staging banks, the unbuffered BIST select and the engine's utilization, all in
 the pending list of the sign-off configuration.
 
+Two RTL changes followed the freeze, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Reason
+     - Result
+   * - Block count codes 24 and 25 take the first values 8433 and 16625
+       (``length_code``)
+     - ``make length-codes`` failed on 57,103 of 65,536 values against
+       RFC 7932, section 6
+     - The unit test passes, and the engine lost 235 cells (run 086)
+   * - The staging banks' BIST port is registered in the controller and
+       again beside each bank, and the fail flags end at a register in the
+       controller
+     - Sign-off run 083 missed setup in the ``mbist`` mode by 1,187 ps at SS,
+       and 55 pins of the unbuffered select broke the slew limit
+     - 244 flops more, ``mbist_done`` unchanged at 2,571 cycles (run 084)
+
