@@ -36,13 +36,70 @@ if {[catch {
     }
     puts "flat: [llength $sram_pins] SRAM clock pins"
 
-    # Run the timer's skew report for every clock
+    # Read the worst skew of one clock from the timer's reports
+    # The timer takes the SDC's derates, late at one end and early at the
+    # other. The skew is the gap between the two latencies less the
+    # pessimism on the shared part of the tree. The hold report prints that
+    # credit with the sign that widens the gap, and both reports add the
+    # clock uncertainty, so the gap is taken from the latencies.
+    proc worst_skew {reports clock_name} {
+        set skew 0.0
+        set pair {}
+        foreach check {setup hold} {
+            set text [dict get $reports $check]
+            if {![regexp -line -indices "^Clock\\s+$clock_name\\s*\$" $text at]} {
+                error "the $check skew report has no section for $clock_name"
+            }
+            set text [string range $text [lindex $at 0] end]
+            set text [lindex [regexp -inline {^.*?(?:setup|hold) skew[^\n]*} $text] 0]
+            set source ""
+            set target ""
+            set credit ""
+            foreach line [split $text \n] {
+                regexp {^\s*(-?[0-9.]+) source latency (\S+)} $line -> source_latency source
+                regexp {^\s*(-?[0-9.]+) target latency (\S+)} $line -> target_latency target
+                regexp {^\s*(-?[0-9.]+) CRPR} $line -> credit
+            }
+            if {$source eq "" || $target eq "" || $credit eq ""} {
+                error "can't read the $check skew of $clock_name"
+            }
+            set value [expr {max(0.0, abs($source_latency + $target_latency) - abs($credit))}]
+            if {$value >= $skew} {
+                set skew $value
+                set pair [list $source $target $check]
+            }
+        }
+        return [list $skew $pair]
+    }
+
+    # Run the timer's skew reports for every clock
+    # The clock gates are sinks only when the libraries keep their
+    # clock-gating checks, which the session with FLAT_CLOCK_GATES=1 reads.
+    set with_gates [expr {[info exists ::env(FLAT_CLOCK_GATES)] && $::env(FLAT_CLOCK_GATES) eq "1"}]
     foreach check {setup hold} {
+        puts "flat: $check skew"
         with_output_to_variable text [list report_clock_skew -$check -digits 2]
         dict set skew_reports $check $text
         set raw [open $reports/skew_$check.rpt w]
         puts $raw $text
         close $raw
+    }
+
+    # Report the skew with the clock gates and stop
+    if {$with_gates} {
+        set lines {}
+        foreach clock_name {clk axil_clk} {
+            lassign [worst_skew $skew_reports $clock_name] skew pair
+            lappend lines [format "%-8s skew with clock gates %6.1f ps, %s -> %s (%s)" $clock_name $skew {*}$pair]
+        }
+        set summary [open $reports/summary.txt w]
+        puts $summary [join $lines \n]
+        close $summary
+        foreach line $lines {
+            puts "flat: $line"
+        }
+        puts "flat: PASS clock gates, for information"
+        exit 0
     }
 
     set lines {}
@@ -54,7 +111,13 @@ if {[catch {
 
         # List the sinks of this clock
         # Every SRAM hangs on clk, so its clock pin counts as a sink of clk.
-        set sinks [all_registers -clock $clock_name -clock_pins]
+        # Clock gates are part of the tree and are left out.
+        set sinks {}
+        foreach pin [all_registers -clock $clock_name -clock_pins] {
+            if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend sinks $pin
+            }
+        }
         if {$clock_name eq "clk"} {
             set sinks [concat $sinks $sram_pins]
         }
@@ -89,42 +152,34 @@ if {[catch {
         puts $report [format "  latest late arrival   %8.1f ps at %s" $latest $latest_pin]
         puts $report [format "  earliest early arrival %8.1f ps at %s" $earliest $earliest_pin]
 
-        # Read the timer's worst skew between related registers
-        # The timer takes the SDC's derates, late at one end and early at
-        # the other. The skew is the gap between the two latencies less the
-        # pessimism on the shared part of the tree. The hold report prints
-        # that credit with the sign that widens the gap, and both reports
-        # add the clock uncertainty, so the gap is taken from the latencies.
-        set skew 0.0
-        set pair "none"
-        foreach check {setup hold} {
-            set text [dict get $skew_reports $check]
-            if {![regexp -line -indices "^Clock\\s+$clock_name\\s*\$" $text at]} {
-                error "the $check skew report has no section for $clock_name"
-            }
-            set text [string range $text [lindex $at 0] end]
-            set text [lindex [regexp -inline {^.*?(?:setup|hold) skew[^\n]*} $text] 0]
-            puts $report $text
-            set source ""
-            set target ""
-            set credit ""
-            foreach line [split $text \n] {
-                regexp {^\s*(-?[0-9.]+) source latency (\S+)} $line -> source_latency source
-                regexp {^\s*(-?[0-9.]+) target latency (\S+)} $line -> target_latency target
-                regexp {^\s*(-?[0-9.]+) CRPR} $line -> credit
-            }
-            if {$source eq "" || $target eq "" || $credit eq ""} {
-                error "can't read the $check skew of $clock_name"
-            }
-            set value [expr {max(0.0, abs($source_latency + $target_latency) - abs($credit))}]
-            if {$value >= $skew} {
-                set skew $value
-                set pair "$source -> $target ($check)"
+        # Read the worst skew between sinks
+        # A clock gate in the pair means that the libraries still carry the
+        # clock-gating checks, so the figure would not be the judged one.
+        lassign [worst_skew $skew_reports $clock_name] skew pair
+        foreach pin [lrange $pair 0 1] {
+            if {[string match ICG* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+                error "the skew of $clock_name ends at the clock gate $pin"
             }
         }
+        puts $report [format "  skew between sinks    %8.1f ps, %s -> %s (%s)" $skew {*}$pair]
 
-        lappend lines [format "%-8s sinks %6d  insertion %7.1f ps (limit %s)  skew %6.1f ps (limit %s), %s  spread %7.1f ps, %s late, %s early" \
-            $clock_name [llength $sinks] $insertion $insertion_limit $skew $skew_limit $pair $spread $latest_pin $earliest_pin]
+        # Show both clock paths of a pair over the limit
+        if {$skew > $skew_limit} {
+            lassign $pair source target check
+            set side [expr {$check eq "setup" ? "max" : "min"}]
+            puts $report "  clock paths of the worst pair:"
+            set source_cell [get_cells -of_objects [get_pins $source]]
+            set target_cell [get_cells -of_objects [get_pins $target]]
+            with_output_to_variable paths [list report_checks -path_delay $side -from $source_cell -to $target_cell \
+                -format full_clock_expanded -digits 1]
+            if {[string trim $paths] eq ""} {
+                error "no $check path between $source and $target"
+            }
+            puts $report $paths
+        }
+
+        lappend lines [format "%-8s sinks %6d  insertion %7.1f ps (limit %s)  skew %6.1f ps (limit %s), %s -> %s (%s)  spread %7.1f ps, %s late, %s early" \
+            $clock_name [llength $sinks] $insertion $insertion_limit $skew $skew_limit {*}$pair $spread $latest_pin $earliest_pin]
         if {$insertion > $insertion_limit} {
             lappend failures [format "%s insertion %.1f ps" $clock_name $insertion]
         }

@@ -33,7 +33,11 @@ if {[catch {
             error "no $check paths found"
         }
 
-        # Find the worst path through an engine pin
+        # Find the worst path and the worst path through an engine pin
+        set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+        set worst_start [get_full_name [get_property $worst startpoint]]
+        set worst_end [get_full_name [get_property $worst endpoint]]
+
         set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
         if {![llength $ends]} {
             error "no $check paths cross the engine boundary"
@@ -43,8 +47,8 @@ if {[catch {
         set start [get_full_name [get_property $worst startpoint]]
         set end [get_full_name [get_property $worst endpoint]]
 
-        lappend lines [format "%-6s %-3s %-6s WNS %9.1f ps  TNS %12.1f ps  boundary %9.1f ps  %s -> %s" \
-            $mode $corner $check $wns $tns $boundary_slack $start $end]
+        lappend lines [format "%-6s %-3s %-6s WNS %9.1f ps  TNS %12.1f ps  %s -> %s  boundary %9.1f ps  %s -> %s" \
+            $mode $corner $check $wns $tns $worst_start $worst_end $boundary_slack $start $end]
         if {$wns < 0} {
             lappend failures [format "%s WNS %.1f ps" $check $wns]
         }

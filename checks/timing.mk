@@ -27,16 +27,35 @@ $(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib checks
 	     { fall = 0; print } \
 	     END { if (dropped == 0) exit 1 }' $< > $@
 
+# Liberty of one corner without the clock gates' enable checks
+# With those checks the timer counts a gate's CLK pin as a skew sink. The
+# timer crashed when the checks were switched off with set_disable_timing,
+# so they are left out of a further copy of the patched files instead.
+flat_sink_liberty = $(filter-out $(CHECKS_LIBERTY)/%,$(call flat_liberty,$(1))) \
+	$(foreach vt,LVT RVT SLVT,$(CHECKS_LIBERTY)/sinks/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+$(CHECKS_LIBERTY)/sinks/asap7sc7p5t_SEQ_%.lib: $(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_%.lib checks/timing.mk
+	@mkdir -p $(dir $@)
+	awk '/^ *cell *\(/ { gate = ($$0 ~ /ICG/) } \
+	     /^ *pin *\(/ { enable = gate && ($$0 ~ /\((ENA|SE)\)/) } \
+	     enable && depth == 0 && /^ *timing *\( *\) *\{/ { depth = 1; block = $$0; next } \
+	     depth > 0 { block = block "\n" $$0; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	       if (depth == 0) { if (block ~ /timing_type : (setup|hold)_rising;/) dropped++; else print block } next } \
+	     { print } \
+	     END { if (dropped == 0) exit 1 }' $< > $@
+
 # Run one flat session
-# $(call flat_session,SCRIPT,MODE,CORNER,FOLDER) records the session's exit
-# status in FOLDER/status, so that every session reports before the check fails.
+# $(call flat_session,SCRIPT,MODE,CORNER,FOLDER[,LIBERTY[,SETTINGS]]) records
+# the session's exit status in FOLDER/status, so that every session reports
+# before the check fails. LIBERTY replaces the corner's files, and SETTINGS
+# adds environment settings.
 define flat_session
 	@mkdir -p $(4)
 	@echo "flat: $(1) $(2) $(3), log in $(4)/sta.log"
 	@rm -f $(4)/status $(4)/summary.txt
 	@status=0; \
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4) \
-	FLAT_LIBERTY="$(call flat_liberty,$(3))" \
+	FLAT_LIBERTY="$(if $(5),$(5),$(call flat_liberty,$(3)))" $(6) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(3).spef FLAT_ENGINE_SPEF=$(FLAT_ENGINE_OUT)/parasitics/$(3).spef \
 	FLAT_NO_TOP_SPEF=$(FLAT_NO_TOP_SPEF) FLAT_SDC=$(FLAT_SDC_$(2)) \
@@ -70,12 +89,23 @@ flat-timing: $(FLAT_TIMING_SESSIONS)
 # Flat clock insertion and skew at SS in the functional mode
 FLAT_INSERTION_LIMIT_PS ?= 650
 FLAT_SKEW_LIMIT_PS ?= 120
-.PHONY: flat-clocks
-flat-clocks: $(call flat_liberty,SS)
-	$(call flat_session,flat_clocks.tcl,func,SS,$(CHECKS_BUILD)/clocks)
+.PHONY: flat-clocks flat-clocks-sinks flat-clocks-gates
+flat-clocks-sinks: $(call flat_sink_liberty,SS)
+	$(call flat_session,flat_clocks.tcl,func,SS,$(CHECKS_BUILD)/clocks,$(call flat_sink_liberty,SS))
+
+flat-clocks-gates: $(call flat_liberty,SS)
+	$(call flat_session,flat_clocks.tcl,func,SS,$(CHECKS_BUILD)/clocks/gates,,FLAT_CLOCK_GATES=1)
+
+flat-clocks: flat-clocks-sinks flat-clocks-gates
+	@echo "flat-clocks: summary"
 	@cat $(CHECKS_BUILD)/clocks/summary.txt 2>/dev/null || echo "flat-clocks: no summary"
-	@if [ "$$(cat $(CHECKS_BUILD)/clocks/status)" != 0 ]; then echo "flat-clocks: FAIL"; exit 1; fi
-	@echo "flat-clocks: PASS"
+	@cat $(CHECKS_BUILD)/clocks/gates/summary.txt 2>/dev/null || echo "flat-clocks: no summary with clock gates"
+	@failed=0; \
+	for folder in $(CHECKS_BUILD)/clocks $(CHECKS_BUILD)/clocks/gates; do \
+	  if [ "$$(cat $$folder/status 2>/dev/null)" != 0 ]; then echo "$$folder: FAIL"; failed=1; fi; \
+	done; \
+	if [ $$failed != 0 ]; then echo "flat-clocks: FAIL"; exit 1; fi; \
+	echo "flat-clocks: PASS"
 
 # SLVT share of each level and of both together
 SLVT_LIMIT_PCT ?= 35
