@@ -216,6 +216,8 @@ proc stitch_scan_chains {first_chain chain_count max_length scan_in scan_out ski
 }
 
 # Remove a tie cell that lost its last load
+# Synthesis may drive a tied port through buffers, so each buffer left
+# without a load goes too, back to the tie cell.
 proc remove_unloaded_tie {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
         return
@@ -232,12 +234,17 @@ proc remove_unloaded_tie {net} {
     if {$loads > 0} {
         return
     }
+    odb::dbNet_destroy $net
     foreach inst $drivers {
-        if {[string match TIE* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
             odb::dbInst_destroy $inst
+        } elseif {[string match BUF* $master]} {
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            remove_unloaded_tie $input
         }
     }
-    odb::dbNet_destroy $net
 }
 
 # Write each chain's clock, length and end points, traced through the SI pins
