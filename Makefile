@@ -53,7 +53,8 @@ help:
 	@echo "make brotli_engine-equiv      equivalence of the routed engine with its RTL"
 	@echo "make brotli_encoder-place     top level through placement, with its picture"
 	@echo "make brotli_encoder-check     floorplan and scan check of the placed top"
-	@echo "make brotli_encoder-equiv     equivalence of the placed top with its RTL"
+	@echo "make brotli_encoder-eco       timing ECO on the routed top"
+	@echo "make brotli_encoder-equiv     equivalence of the top after the ECO with its RTL"
 	@echo "make scan-shift               scan shift through the chains of both placed netlists"
 	@echo "make handoff                  the engine's GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make length-codes          length code unit test over every 16-bit value"
@@ -73,7 +74,7 @@ include checks/ir.mk
 # Each equivalence netlist rule also writes the full netlist with its scan outputs.
 .PHONY: scan-shift
 scan-shift: $(brotli_engine_EQUIV_NETLIST) $(brotli_encoder_EQUIV_NETLIST)
-	BUILD=$(BUILD) THREADS=4 ENGINE_NETLIST=$(ENGINE_BUILD)/5_route.v TOP_NETLIST=$(TOP_BUILD)/5_route.v \
+	BUILD=$(BUILD) THREADS=4 ENGINE_NETLIST=$(ENGINE_BUILD)/5_route.v TOP_NETLIST=$(TOP_BUILD)/6_eco.v \
 	  tests/scan/run.sh engine top faults
 
 # Reference model
@@ -103,7 +104,7 @@ ci: model-test
 	$(MAKE) length-codes four-state
 	$(MAKE) signoff-fast-brotli_engine signoff-fast-brotli_encoder
 	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-route brotli_engine-equiv brotli_engine-views
-	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-route brotli_encoder-gds brotli_encoder-equiv
+	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-route brotli_encoder-eco brotli_encoder-gds brotli_encoder-equiv
 	$(MAKE) scan-shift
 	$(MAKE) signoff-early-brotli_engine signoff-early-brotli_encoder
 	@echo "ci: every step passed"
@@ -145,7 +146,7 @@ handoff: $(BUILD)/brotli_engine/final.gds brotli_engine-views brotli_engine-equi
 	cp $(BUILD)/brotli_engine/5_route.spef $(HANDOFF)/brotli_engine/brotli_engine.spef
 	cp constraints/brotli_engine/*.sdc $(HANDOFF)/brotli_engine/
 	cp $(BUILD)/brotli_encoder/final.gds $(HANDOFF)/brotli_encoder/brotli_encoder.gds
-	cp $(BUILD)/brotli_encoder/5_route.v $(HANDOFF)/brotli_encoder/brotli_encoder.v
+	cp $(BUILD)/brotli_encoder/6_eco.v $(HANDOFF)/brotli_encoder/brotli_encoder.v
 	cp constraints/brotli_encoder/*.sdc $(HANDOFF)/brotli_encoder/
 	@echo "handoff: views in $(HANDOFF)"
 

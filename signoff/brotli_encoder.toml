@@ -8,7 +8,7 @@ related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/brotli_encoder/synth/netlist.v"
-def = "build/brotli_encoder/5_route.def"
+def = "build/brotli_encoder/6_eco.def"
 gds = "build/brotli_encoder/final.gds"
 
 # Modes

@@ -3,7 +3,7 @@
 # The engines come from their own merged layout, and the banks stay empty
 # cells that sign-off reads as black boxes from their LEF.
 TOP_GDS_EMPTY := fakeram*
-TOP_GDS_INPUTS := $(TOP_BUILD)/5_route.def $(ENGINE_BUILD)/final.gds flow/common/gds_merge.py
+TOP_GDS_INPUTS := $(TOP_BUILD)/6_eco.def $(ENGINE_BUILD)/final.gds flow/common/gds_merge.py
 
 # Merge the routed top with the cell and engine layouts
 $(TOP_BUILD)/final.gds: $(TOP_GDS_INPUTS)

@@ -59,6 +59,30 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_controls
 
+# Keep the nets between the ports and their buffers
+# Later timing repair took the port buffers of m_axis_tready and mbist_en out
+# and rebuffered those nets, so that both ports met logic directly. The nets
+# are marked only after repair_design, which must still mend the slew of a
+# few long port nets.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+puts "place: $kept port nets kept"
+
 # Report the scan enable tree
 set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 set buffers 0

@@ -94,6 +94,15 @@ $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb
 $(TOP)-route: $(TOP_BUILD)/5_route.odb
 .PHONY: $(TOP)-route
 
+# Timing ECO on the routed top
+# The functional repair comes first, then the shift mode's hold repair.
+$(eval $(call top_stage,6_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_route.odb $(TOP_CONSTRAINTS)/shift.sdc flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/5_route.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" SHIFT_SDC=$(TOP_CONSTRAINTS)/shift.sdc))
+
+$(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.odb
+
+$(TOP)-eco: $(TOP_BUILD)/6_eco.odb
+.PHONY: $(TOP)-eco
+
 # Picture of the placed top
 $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/3_place.def flow/common/picture.tcl
 	@echo "picture: $@"
@@ -127,7 +136,7 @@ $(TOP)-check: $(TOP_CHECK_DEF)
 
 # Equivalence of the routed top with its RTL
 # The engines are compared at their pins. The netlist is written from the
-# routed database, scan chains and clock tree included, and its copy for the
+# database after the ECO, scan chains and clock tree included, and its copy for the
 # check lacks the scan outputs.
 brotli_encoder_EQUIV_OUT := $(TOP_BUILD)/equiv
 brotli_encoder_EQUIV_NETLIST := $(brotli_encoder_EQUIV_OUT)/in/netlist.v
@@ -136,10 +145,10 @@ brotli_encoder_CONSTANTS := scan_en=0
 brotli_encoder_REMOVE_PORTS := scan_out
 brotli_encoder_BLACKBOXES := brotli_engine
 
-$(brotli_encoder_EQUIV_NETLIST): $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/netlist.tcl
+$(brotli_encoder_EQUIV_NETLIST): $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/netlist.tcl
 	@echo "netlist: $@"
 	@mkdir -p $(@D)
-	@INPUT_DB=$< NETLIST=$(TOP_BUILD)/5_route.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_encoder_REMOVE_PORTS)" \
+	@INPUT_DB=$< NETLIST=$(TOP_BUILD)/6_eco.v EQUIVALENCE_NETLIST=$@ REMOVE_PORTS="$(brotli_encoder_REMOVE_PORTS)" \
 	$(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_BUILD)/netlist.log) \
 	  || { tail -20 $(TOP_BUILD)/netlist.log; exit 1; }
 

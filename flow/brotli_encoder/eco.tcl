@@ -1,0 +1,269 @@
+# Top timing ECO
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(COMMON_DIR)/reports.tcl
+
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Record the cells before the ECO
+set masters_before {}
+set locations_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set locations_before [$inst getName] [$inst getLocation]
+}
+
+# Find the ports that meet logic without a buffer
+# A port net passes when every cell pin on it belongs to a buffer. The clock
+# ports pass too, since the trunk starts with a buffer.
+proc unbuffered_ports {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend found $bterm
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Count the router's violations
+proc router_violations {drc_report} {
+    set report [open $drc_report]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $violations
+}
+
+# Read the extracted wires
+remove_fillers
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+puts [format "eco: before, func setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 30 -format end > $reports/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 30 -format end > $reports/eco_before_hold.rpt
+
+# Keep the routed wires and reroute only what the ECO changes
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# Buffer every port that meets logic directly
+# Timing repair upstream can take a port buffer out and rebuffer the net, so
+# the ECO puts one buffer between such a port and the logic it meets. The
+# buffers already on the net keep their place, so that the paths through
+# them gain no delay.
+set repaired_ports {}
+foreach bterm [unbuffered_ports] {
+    set name [$bterm getName]
+    set base [regsub -all {[^A-Za-z0-9_]} $name _]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set logic_pins {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend logic_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $logic_pins \
+            -buffer_name port_buffer_$base -net_name port_net_$base
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [sta::find_port $name] \
+            -buffer_name port_buffer_$base -net_name port_net_$base
+    }
+    lappend repaired_ports $name
+}
+puts "eco: buffered [llength $repaired_ports] ports: [join $repaired_ports {, }]"
+
+# Keep every port net as it is
+# The nets between the ports and their buffers stay out of the repairs below,
+# so that no repair takes a port buffer out again.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 0} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+puts "eco: $kept port nets kept"
+
+# Repair functional setup at SS and hold at FF
+# The constraints were read before extraction, as in the route stage. On
+# the layout of run 081 this reading put setup at the missing endpoints 1 to
+# 17 ps worse than sign-off, and hold at the ingress inputs 12.4 ps better,
+# because sign-off measures their input delay from a register chosen at FF
+# alone. The margins cover both gaps and the estimated wires of new cells.
+puts "eco: repair func setup"
+repair_timing -setup -setup_margin 5
+puts "eco: repair func hold"
+repair_timing -hold -hold_margin 16
+puts [format "eco: func setup %.1f ps, hold %.1f ps before routing" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Legalize and reroute the changed nets
+detailed_placement
+check_placement
+puts "eco: global route"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: detailed route"
+detailed_route -output_drc $reports/eco_func_drc.rpt -droute_time_limit 1800 -verbose 1
+set func_violations [router_violations $reports/eco_func_drc.rpt]
+puts "eco: $func_violations violations after the functional repair"
+
+# Report the functional mode on extracted wires
+# The shift repair that follows changes only the nets of the scan inputs,
+# which are false paths in this mode.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage eco $reports
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_func_setup_endpoints.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/eco_func_hold_endpoints.rpt
+set summary [open $reports/eco_summary.txt a]
+puts $summary [format "func_setup_ss_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "func_hold_ps %.1f" [sta::worst_slack -min]]
+puts [format "eco: func setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Report the memory BIST mode
+# Its constraints differ from the functional ones only in the value of the
+# synchronized BIST enable, so the case analysis is turned over in place.
+set_case_analysis 0 [get_pins u_mbist_sync?second*/QN]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_mbist_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/eco_mbist_hold.rpt
+puts $summary [format "mbist_setup_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "mbist_hold_ps %.1f" [sta::worst_slack -min]]
+puts [format "eco: mbist setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Switch to the shift mode
+# The constraints are read after extraction, so that their input delays
+# count from the registers that sign-off picks, within 4 ps. The session
+# drops the functional mode here and cannot return to it.
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+puts [format "eco: before, shift hold %.1f ps" [sta::worst_slack -min]]
+report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_shift_before_hold.rpt
+
+# Keep the shift repair to the scan inputs
+# Every other shift path also exists in the functional mode and was
+# repaired there with functional setup in view. A shift repair left free
+# padded about 150 ingress registers behind the ingress valid's select and
+# cost those paths 94 ps of functional setup at sign-off. Every cell, and
+# every net but those after the scan inputs' port buffers, is held for this
+# repair only.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set scan_nets {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                dict set scan_nets [[$output getNet] getName] 1
+            }
+        }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $scan_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "eco: [dict size $scan_nets] scan input nets open to the shift repair"
+
+# Repair hold in the shift mode
+puts "eco: repair shift hold"
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+foreach net $held {
+    $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: detailed route"
+detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit 1800 -verbose 1
+
+# Check the ports again
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered] > 0} {
+    error "eco: ports meet logic without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
+}
+
+# Fill the rows
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+
+write_db $results/6_eco.odb
+write_def $results/6_eco.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_eco.v
+puts "eco: wrote $results/6_eco.odb, $results/6_eco.def and $results/6_eco.v"
+
+# Report the shift mode on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_shift_hold.rpt
+puts $summary [format "shift_setup_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "shift_hold_ps %.1f" [sta::worst_slack -min]]
+puts [format "eco: shift setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Count what the ECO changed
+set added 0
+set resized 0
+set moved 0
+set masters_after {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set masters_after $name $master
+    if {[string match FILLER* $master]} {
+        continue
+    }
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne $master} {
+        incr resized
+    } elseif {[dict get $locations_before $name] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set removed 0
+dict for {name master} $masters_before {
+    if {![dict exists $masters_after $name] && ![string match FILLER* $master]} {
+        incr removed
+    }
+}
+close $summary
+report_routing eco $reports $reports/eco_drc.rpt
+set summary [open $reports/eco_summary.txt a]
+puts $summary "cells_added $added"
+puts $summary "cells_removed $removed"
+puts $summary "cells_resized $resized"
+puts $summary "cells_moved $moved"
+puts $summary "ports_buffered [llength $repaired_ports]"
+close $summary
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
+
+# Fail on violations left by the router
+set violations [expr {$func_violations + [router_violations $reports/eco_drc.rpt]}]
+if {$violations > 0} {
+    error "eco: $violations violations left after detailed route"
+}
