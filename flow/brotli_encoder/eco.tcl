@@ -50,7 +50,7 @@ proc router_violations {drc_report} {
 # Read the extracted wires
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-puts [format "eco: before, func setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 30 -format end > $reports/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 30 -format end > $reports/eco_before_hold.rpt
 
@@ -98,17 +98,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $kept port nets kept"
 
-# Repair functional setup at SS and hold at FF
+# Repair setup at SS and hold at FF
+# The layout constraints time the functional and memory BIST paths together.
 # The constraints were read before extraction, as in the route stage. On
 # the layout of run 081 this reading put setup at the missing endpoints 1 to
 # 17 ps worse than sign-off, and hold at the ingress inputs 12.4 ps better,
 # because sign-off measures their input delay from a register chosen at FF
 # alone. The margins cover both gaps and the estimated wires of new cells.
-puts "eco: repair func setup"
+puts "eco: repair setup"
 repair_timing -setup -setup_margin 5
-puts "eco: repair func hold"
+puts "eco: repair hold"
 repair_timing -hold -hold_margin 16
-puts [format "eco: func setup %.1f ps, hold %.1f ps before routing" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "eco: setup %.1f ps, hold %.1f ps before routing" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize and reroute the changed nets
 detailed_placement
@@ -118,12 +119,14 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 puts "eco: detailed route"
 detailed_route -output_drc $reports/eco_func_drc.rpt -droute_time_limit 1800 -verbose 1
 set func_violations [router_violations $reports/eco_func_drc.rpt]
-puts "eco: $func_violations violations after the functional repair"
+puts "eco: $func_violations violations after the repair"
 
 # Report the functional mode on extracted wires
 # The shift repair that follows changes only the nets of the scan inputs,
-# which are false paths in this mode.
+# which are false paths in this mode. The functional constraints hold the
+# synchronized BIST enable low, a 1 on the second flop's inverted output.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set_case_analysis 1 [get_pins u_mbist_sync?second*/QN]
 report_stage eco $reports
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_func_setup_endpoints.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/eco_func_hold_endpoints.rpt
@@ -190,7 +193,7 @@ puts "eco: [dict size $scan_nets] scan input nets open to the shift repair"
 # Repair hold in the shift mode
 puts "eco: repair shift hold"
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 foreach net $held {
     $net setDoNotTouch 0
 }

@@ -39,7 +39,7 @@ TOP_PLACE_DENSITY ?= 0.65
 TOP_LAYOUT_ENV = FLOW_DIR=$(TOP_FLOW) COMMON_DIR=flow/common RESULTS=$(TOP_BUILD) \
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	LIBERTY="$(TOP_LAYOUT_LIBERTY)" DONT_USE="$(TOP_LAYOUT_DONT_USE)" \
-	SDC=$(TOP_CONSTRAINTS)/func.sdc RC_SETTINGS=$(RC_SETTINGS) TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
+	SDC=$(TOP_CONSTRAINTS)/layout.sdc RC_SETTINGS=$(RC_SETTINGS) TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Stage rule
 # $(call top_stage,STAGE,SCRIPT,INPUTS,SETTINGS) runs SCRIPT when the
@@ -47,7 +47,7 @@ TOP_LAYOUT_ENV = FLOW_DIR=$(TOP_FLOW) COMMON_DIR=flow/common RESULTS=$(TOP_BUILD
 # adds its wall time to stage_times.txt.
 define top_stage
 $(TOP_BUILD)/$(1).md5: $(3) FORCE
-	$$(call update_stamp,$$@,$(3) $(TOP_FLOW)/setup.tcl $(TOP_CONSTRAINTS)/func.sdc $(2),$(4))
+	$$(call update_stamp,$$@,$(3) $(TOP_FLOW)/setup.tcl $(TOP_CONSTRAINTS)/func.sdc $(TOP_CONSTRAINTS)/layout.sdc $(2),$(4))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
 	@echo "layout: $(TOP) $(1)"
