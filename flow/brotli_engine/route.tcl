@@ -25,11 +25,15 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 check_antennas -report_file $reports/route_antennas_global.rpt
 
 # Repair timing on global routes
+# The 20 ps hold margin covers the input delays, which count from the mean
+# clock arrival. Sign-off takes that mean on its own extracted wires, and in
+# run 087 it put a scan input's hold at -1.4 ps where this stage had seen no
+# hold slack under +5.5 ps.
 puts "route: repair timing"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 
