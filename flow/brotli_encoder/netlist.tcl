@@ -10,11 +10,16 @@ puts "netlist: wrote $::env(NETLIST)"
 
 # Write a copy without the scan outputs
 # The RTL ties the top's own chain outputs low while the netlist drives them
-# from its chains, so the equivalence check compares no scan output.
+# from its chains, so the equivalence check compares no scan output. Layout
+# keeps every port net from change, so each of these is released first.
 set removed 0
 foreach port $::env(REMOVE_PORTS) {
     foreach bterm [$block getBTerms] {
         if {[string match $port [$bterm getName]] || [string match "$port\\\[*" [$bterm getName]]} {
+            set net [$bterm getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+            }
             odb::dbBTerm_destroy $bterm
             incr removed
         }
