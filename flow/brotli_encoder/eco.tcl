@@ -100,13 +100,14 @@ puts "eco: $kept port nets kept"
 
 # Repair setup at SS and hold at FF
 # The layout constraints time the functional and memory BIST paths together.
-# The constraints were read before extraction, as in the route stage. On
-# the layout of run 081 this reading put setup at the missing endpoints 1 to
-# 17 ps worse than sign-off, and hold at the ingress inputs 12.4 ps better,
-# because sign-off measures their input delay from a register chosen at FF
-# alone. The margins cover both gaps and the estimated wires of new cells.
+# The constraints were read before extraction, as in the route stage, and
+# their port delays count from a mean clock arrival that sign-off takes on
+# its own wires. On the layout of run 081 that put the ingress inputs' hold
+# 12.4 ps better than sign-off, and in run 089 the egress ready's setup
+# 4.7 ps better. The margins cover these gaps and the estimated wires of the
+# new cells.
 puts "eco: repair setup"
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 puts "eco: repair hold"
 repair_timing -hold -hold_margin 16
 puts [format "eco: setup %.1f ps, hold %.1f ps before routing" [sta::worst_slack -max] [sta::worst_slack -min]]

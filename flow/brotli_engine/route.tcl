@@ -24,7 +24,9 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 # check counts nothing and there is nothing for a repair to insert.
 check_antennas -report_file $reports/route_antennas_global.rpt
 
-# Repair timing on global routes
+# Repair slew and timing on global routes
+# The 10% slew margin covers the extracted wires, on which an inverter's
+# long net broke the 320 ps limit by 20 ps in run 088.
 # The 20 ps hold margin covers the input delays, which count from the mean
 # clock arrival. Sign-off takes that mean on its own extracted wires, and in
 # run 087 it put a scan input's hold at -1.4 ps where this stage had seen no
@@ -32,6 +34,7 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 puts "route: repair timing"
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 20
 detailed_placement
