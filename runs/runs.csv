@@ -35,7 +35,10 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 081,brotli_encoder,39340,route,-43.4,-1283.6,8.7,1791,0,0,458.3 x 596.4,75.9,80500,10243.3,10.3,081_top_route.rst
 082,brotli_engine,42810,signoff,40.9,0.0,9.3,n/a,0,0,317.1 x 134.5,52.9,50549,7669.7,n/a,082_engine_signoff_landings.rst
 083,brotli_encoder,39517,signoff,-32.2,-352.8,-50.5,n/a,0,0,458.3 x 596.4,76.0,80500,10243.3,10.3,083_top_signoff.rst
+085,brotli_encoder,39517,eco,-9.1,-64.0,3.1,n/a,0,0,458.3 x 596.4,76.0,n/a,n/a,n/a,085_top_eco.rst
 086,brotli_engine,42575,signoff,34.6,0.0,0.9,n/a,0,0,317.1 x 134.5,53.1,50942,7722.5,5.4,086_engine_length_codes.rst
 087,brotli_engine,42575,signoff,36.5,0.0,-1.4,n/a,0,0,317.1 x 134.5,53.0,51338,7699.6,n/a,087_engine_hold_slew.rst
 088,brotli_engine,42575,signoff,36.1,0.0,4.0,n/a,0,0,317.1 x 134.5,53.2,52776,7804.1,n/a,087_engine_hold_slew.rst
 090,brotli_engine,42575,signoff,36.6,0.0,3.2,n/a,0,0,317.1 x 134.5,53.2,52792,7805.1,4.4,087_engine_hold_slew.rst
+089,brotli_encoder,40045,signoff-partial,-1.1,n/a,18.9,n/a,0,0,458.3 x 596.4,76.0,n/a,n/a,n/a,091_top_signoff_eco.rst
+091,brotli_encoder,40045,signoff,2.6,0.0,18.9,n/a,0,0,458.3 x 596.4,76.1,82243,10610.6,19.3,091_top_signoff_eco.rst
