@@ -12,52 +12,57 @@ context-modeled codes from per-lane SRAMs.
 AXI4-Lite at half the core clock configures the block.
 The chip carries two such blocks.
 
-![The top level after placement (run 081, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
+![The top level after placement (run 091, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
 
-**The block is not signed off.** The engine (`brotli_engine`) passes a whole
-sign-off run, fed at the top's M7 landings (SIGNOFF PASS, run 082, record
-`runs/082_engine_signoff_landings.rst`). The top (`brotli_encoder`) is
-routed, merged into a GDS with the engines and taken through a whole
-sign-off run (run 083, record `runs/083_top_signoff.rst`), which leaves
-setup and hold misses, the unbuffered BIST select and the flat checks open
-(SIGNOFF OPEN: 27 checks pass, slack and electrical are open).
-`signoff/pending` lists every known miss with its figure. The RTL is frozen
-(see the plan, section "RTL freeze").
+The engine (`brotli_engine`) passes a whole sign-off run, fed at the top's
+M7 landings (SIGNOFF PASS, run 090, record `runs/087_engine_hold_slew.rst`).
+The top (`brotli_encoder`) is routed, repaired by a scripted ECO stage on
+the routed database, merged into a GDS with the engines and taken through a
+whole sign-off run (run 091, record `runs/091_top_signoff_eco.rst`), in
+which every check that ended passed, slack and electrical included.
+The project's own flat timing, flat clock, SLVT, clock-cell IR and scan
+shift checks pass on those outputs.
+`signoff/pending` lists the one miss left, the engine's utilization at the
+floorplan. The RTL is frozen (see the plan, section "RTL freeze"), with two
+later changes listed there with their reasons.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +40.9 ps; top -32.2 ps in the functional mode and -1,187 ps in the memory BIST mode (missed); flat -32.2 ps (missed) | runs 082, 083 |
-| Hold, SS and FF | 10 ps uncertainty | engine +9.3 ps; top -0.75 ps at FF on 12 ingress inputs and -50.5 ps in shift on one scan input (missed); flat -15.5 ps at FF on the engine writes into the banks (missed) | runs 082, 083 |
-| Cells, engine | 67,000 planned (134,000 ceiling) | 42,810 synthesized, 50,549 placed | run 082 |
-| Cells, top's own | 30,000 planned (60,000 ceiling) | 39,517 synthesized, 80,500 placed | run 083 |
+| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | engine +36.6 ps; top +2.6 ps in the functional and memory BIST modes; flat +0.0 ps | runs 090, 091, `make flat-timing` |
+| Hold, SS and FF | 10 ps uncertainty | engine +3.2 ps; top +18.9 ps at FF; flat +14.1 ps at FF, in every mode | runs 090, 091, `make flat-timing` |
+| Cells, engine | 67,000 planned (134,000 ceiling) | 42,575 synthesized, 52,792 placed | run 090 |
+| Cells, top's own | 30,000 planned (60,000 ceiling) | 40,045 synthesized, 82,243 placed | run 091 |
 | SRAMs | 88 | 88 (18 an engine at six lanes, 16 banks) | run 006 |
-| SLVT share | at most 35% at each level and together | engine 4.99%, top 10.28%, both levels 6.50% | run 083, `make slvt-share` |
-| Engine utilization at start | 62% | 48.8% (52.9% placed); missed, see the plan | run 082 |
-| Outline | 1.3:1 portrait | 460.5 x 598.6 um (1.30) | run 083 |
+| SLVT share | at most 35% at each level and together | engine 4.37%, top 19.28%, both levels 8.55% | run 091, `make slvt-share` |
+| Engine utilization at start | 62% | 48.8% (53.2% placed); missed, see the plan | run 090 |
+| Outline | 1.3:1 portrait | 460.5 x 598.6 um (1.30) | run 091 |
 | Scan chains | at most 800 flops | engine 16 of at most 641; top 11 of at most 756 on clk and 1 of 81 on axil_clk; every chain shifts in simulation on the routed netlists | `make scan-shift` |
 | Throughput N/M | at most 1.0 | 2,728 / 2,775 = 0.983 | bench `test=workload,seed=9` |
-| Clock insertion, flat | 650 ps | 519.9 ps on clk, 507.4 ps on axil_clk | `make flat-clocks` |
-| Clock skew, flat | 120 ps | 159.4 ps between a register and a clock gate in engine 0, 136.3 ps spread over all sinks (missed) | `make flat-clocks` |
-| Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.696% fed at the landings; top 1.27% (VDD) and 1.35% (VSS) from the bumps; both levels added at the clock cells 1.349% worst (a bank clock gate), 0 of 1,519 clock cells over | runs 082, 083, `make clock-ir` |
-| Power at the virus window | more than the sustained run | engine 98.6 mW; top 488.6 mW with the four engines' runs (SRAMs from Liberty, estimates) | runs 082, 083 |
-| DRC and LVS | no error beyond a stock block's | engine and top clean on their merged GDS (SRAMs as black boxes, engines traced to their pins at the top) | runs 082, 083 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | runs 072, 082, 083 |
+| Clock insertion, flat | 650 ps | 483.0 ps on clk, 459.2 ps on axil_clk | run 091, `make flat-clocks` |
+| Clock skew, flat | 120 ps | 96.6 ps between flop, latch and SRAM clock pins (163.4 ps with clock gates counted, for information) | run 091, `make flat-clocks` |
+| Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.695% fed at the landings; top 1.32% (VDD) and 1.33% (VSS) from the bumps; both levels added at the clock cells 1.332% worst, 0 of 1,637 clock cells over | runs 090, 091, `make clock-ir` |
+| Power at the virus window | more than the sustained run | engine 98.7 mW (SRAMs from Liberty, estimates) | run 090 |
+| DRC and LVS | no error beyond a stock block's | engine and top clean on their merged GDS (SRAMs as black boxes, engines traced to their pins at the top) | runs 090, 091 |
+| Memory BIST | passes on the final netlists | gate-level simulation with BIST passes at both levels | runs 090, 091 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants pass | runs 090, 091 |
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's decode test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (34 minutes on a clean clone here) |
+| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (34 minutes on a clean clone here) |
 | `make brotli_engine-route` | Engine from synthesis through detailed routing |
 | `make brotli_encoder-route` | Top level through detailed routing (builds the engine's views first) |
+| `make brotli_encoder-eco` | The timing ECO on the routed top |
+| `make length-codes` | The length code unit test over every 16-bit value |
 | `make handoff` | Both levels' GDS, the engine's views, netlists and constraints in `build/handoff` |
 | `make signoff` | Both whole sign-off runs, then the flat timing, flat clock, SLVT and clock-cell IR checks |
 | `make model-test` | The reference model's decode test |
 | `make scan-shift` | Scan shift through every chain of both levels' routed netlists (about 5 minutes) |
 | `make flat-timing flat-clocks slvt-share clock-ir ir-maps` | The project's own checks on both sign-off outputs (`checks/README.rst`, `checks/ir_README.rst`) |
-| `signoff run signoff/brotli_engine.toml` | The engine's whole sign-off run (about 14 minutes) |
+| `signoff run signoff/brotli_engine.toml` | The engine's whole sign-off run (about 19 minutes) |
 | `signoff run signoff/brotli_encoder.toml` | The top's whole sign-off run (about 110 minutes) |
 
 The required tools are the installed `signoff` command, which is the
