@@ -102,3 +102,13 @@ The flat setup slack at SS is +0.0 ps on the egress ready, where the top's
 own sign-off reads +2.6 ps: the flat session takes the mean clock arrival of
 the input budgets over both levels' registers.
 It passes with no margin.
+
+Run 092
+-------
+
+Run 092 is a whole ``signoff run signoff/brotli_encoder.toml --record`` on
+the same build, from a clean checkout of the corrected pending list.
+It gave SIGNOFF PASS in about 105 minutes: 29 checks pass, with setup
++2.6 ps and hold +18.9 ps, IR drop 1.33%, power 492.1 mW at the virus window
+(SRAMs from typical-only Liberty, so an estimate), line and branch coverage
+99.3% and 98.6%, and mutants 93.3% and 90%.

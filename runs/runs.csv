@@ -42,3 +42,4 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 090,brotli_engine,42575,signoff,36.6,0.0,3.2,n/a,0,0,317.1 x 134.5,53.2,52792,7805.1,4.4,087_engine_hold_slew.rst
 089,brotli_encoder,40045,signoff-partial,-1.1,n/a,18.9,n/a,0,0,458.3 x 596.4,76.0,n/a,n/a,n/a,091_top_signoff_eco.rst
 091,brotli_encoder,40045,signoff,2.6,0.0,18.9,n/a,0,0,458.3 x 596.4,76.1,82243,10610.6,19.3,091_top_signoff_eco.rst
+092,brotli_encoder,40045,signoff,2.6,0.0,18.9,n/a,0,0,458.3 x 596.4,76.1,82249,10610.6,19.3,091_top_signoff_eco.rst

@@ -17,9 +17,8 @@ The chip carries two such blocks.
 The engine (`brotli_engine`) passes a whole sign-off run, fed at the top's
 M7 landings (SIGNOFF PASS, run 090, record `runs/087_engine_hold_slew.rst`).
 The top (`brotli_encoder`) is routed, repaired by a scripted ECO stage on
-the routed database, merged into a GDS with the engines and taken through a
-whole sign-off run (run 091, record `runs/091_top_signoff_eco.rst`), in
-which every check that ended passed, slack and electrical included.
+the routed database, merged into a GDS with the engines and passes a whole
+sign-off run (SIGNOFF PASS, run 092, record `runs/091_top_signoff_eco.rst`).
 The project's own flat timing, flat clock, SLVT, clock-cell IR and scan
 shift checks pass on those outputs.
 `signoff/pending` lists the one miss left, the engine's utilization at the
@@ -43,10 +42,10 @@ later changes listed there with their reasons.
 | Clock insertion, flat | 650 ps | 483.0 ps on clk, 459.2 ps on axil_clk | run 091, `make flat-clocks` |
 | Clock skew, flat | 120 ps | 96.6 ps between flop, latch and SRAM clock pins (163.4 ps with clock gates counted, for information) | run 091, `make flat-clocks` |
 | Static IR drop at the virus power | 1.68% top, 0.72% engine, 1.6% at clock cells | engine 0.695% fed at the landings; top 1.32% (VDD) and 1.33% (VSS) from the bumps; both levels added at the clock cells 1.332% worst, 0 of 1,637 clock cells over | runs 090, 091, `make clock-ir` |
-| Power at the virus window | more than the sustained run | engine 98.7 mW (SRAMs from Liberty, estimates) | run 090 |
+| Power at the virus window | more than the sustained run | engine 98.7 mW; top 492.1 mW with the four engines' runs (SRAMs from Liberty, estimates) | runs 090, 092 |
 | DRC and LVS | no error beyond a stock block's | engine and top clean on their merged GDS (SRAMs as black boxes, engines traced to their pins at the top) | runs 090, 091 |
 | Memory BIST | passes on the final netlists | gate-level simulation with BIST passes at both levels | runs 090, 091 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants pass | runs 090, 091 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 93.3% and 90% | runs 090, 092 |
 
 ## Using the repository
 
