@@ -152,11 +152,13 @@ handoff: $(BUILD)/brotli_engine/final.gds brotli_engine-views brotli_engine-equi
 
 # Whole sign-off, outside CI
 # Each level's sign-off run, then the project's own checks on their
-# outputs.
+# outputs.  SIGNOFF_RECORD=--record writes the runs' figures into
+# runs/signoff.csv.
+SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff: handoff scan-shift four-state
-	signoff run signoff/brotli_engine.toml --out $(BUILD)/signoff/brotli_engine
-	signoff run signoff/brotli_encoder.toml --out $(BUILD)/signoff/brotli_encoder
+	signoff run signoff/brotli_engine.toml --out $(BUILD)/signoff/brotli_engine $(SIGNOFF_RECORD)
+	signoff run signoff/brotli_encoder.toml --out $(BUILD)/signoff/brotli_encoder $(SIGNOFF_RECORD)
 	$(MAKE) -j2 flat-timing
 	$(MAKE) flat-clocks slvt-share clock-ir
 
