@@ -100,7 +100,8 @@ The results name the records in ``runs/`` of the runs that gave them.
        and case analysis on the synchronized net
      - ``test=bist`` (random phase), ``test=bist_fault``, the crossings check
      - Pass. The runs pass (run 072), and the top's crossings check passes
-       on its routed netlist (run 083)
+       on its routed netlist (run 083) and on the netlist after the ECO
+       (run 092)
    * - R10
      - A 1.5% top and 0.7% engine split passes each level but gives 2.2% at a
        clock gate against 1.6%, and the engine fed over all its pins left out
@@ -175,7 +176,8 @@ Second review
      - ``test=resets`` (reset in each ``clk`` phase of an ``axil_clk``
        cycle), the crossings check
      - Pass. The runs pass (run 072), and the top's crossings check passes
-       with the reset synchronizer's first flop feeding one flop (run 083)
+       with the reset synchronizer's first flop feeding one flop (runs 083
+       and 092)
    * - S2
      - The cache holds 10, 50, 12, 90 and the next distance is 12; hardware
        that compares the four entries first emits symbol 2, which a match
