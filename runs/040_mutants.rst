@@ -93,6 +93,17 @@ first command's cycle.
        run now sends words without a switch over two and three cycles, with
        unused switch fields that name a literal of a later cycle, and they
        pass on the mutant as expected
+   * - ``word_scheduler.v:167``, ``rst_n`` stuck at 1 in the reset of the
+       slot registers (``slot_valid``, ``slot_start``, ``slot_count``,
+       ``slot_switch``), drawn in the top's runs after the RTL freeze
+       (runs 092 and later)
+     - Survives, and no port can observe it. Each of the four registers
+       loads a function of ``running`` that is 0 while ``running`` is 0
+       (``count`` is 0 when not running), and ``running`` itself is reset.
+       From the second clock edge of a reset the registers therefore hold
+       the values that the reset gives them, and every reset lasts at least
+       16 cycles after its synchronizer. Put by hand into a copy of the RTL,
+       the mutant passes all twelve runs in four states, as expected
    * - ``piece_merge.v:36``, bit 269 of the last merge level stuck at 0
        (engine level)
      - Caught by the switches run (``test=switches,seed=4``). Its first
