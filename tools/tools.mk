@@ -28,13 +28,16 @@ run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $
 #   NAME_PARAMETERS  optional, such as LANES=6
 #   NAME_RESETS      optional reset inputs, such as rst_n
 #   NAME_SYNTH_OUT   output folder, default $(BUILD)/NAME/synth
+# Liberty that the project builds (the engine's views) counts by content, as
+# the sources do; the kit's Liberty counts by name.
 # It writes netlist.v, stages/ (for the equivalence check), cells.rpt (count,
 # area and threshold-voltage shares) and synth.log into NAME_SYNTH_OUT
 # and defines the target NAME-synth.
 define synthesis_rule
 $(1)_SYNTH_OUT ?= $$(BUILD)/$(1)/synth
 
-$(1)_SYNTH_INPUTS = $$(sort $$($(1)_RTL) $$(foreach d,$$($(1)_RTL_FOLDERS),$$(wildcard $$(d)/*.v))) $$($(1)_SDC) $$(TOOLS_DIR)/synth.tcl
+$(1)_SYNTH_INPUTS = $$(sort $$($(1)_RTL) $$(foreach d,$$($(1)_RTL_FOLDERS),$$(wildcard $$(d)/*.v))) $$($(1)_SDC) $$(TOOLS_DIR)/synth.tcl \
+	$$(filter-out $$(PLATFORM_DIR)/%,$$($(1)_LIBERTY))
 
 $$($(1)_SYNTH_OUT)/inputs.md5: $$($(1)_SYNTH_INPUTS) FORCE
 	$$(call update_stamp,$$@,$$($(1)_SYNTH_INPUTS),$$($(1)_TOP) $$($(1)_PARAMETERS) $$($(1)_LIBERTY) $$(SYNTH_DONT_USE))
