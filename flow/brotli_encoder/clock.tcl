@@ -288,10 +288,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Repair setup and hold
-# Hold is repaired at both corners with a 20 ps margin.
+# Setup is repaired with a 10 ps margin for the wires to come, and hold at
+# both corners with a 20 ps margin.
 puts "clock: repair timing"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement

@@ -33,12 +33,15 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 check_antennas -report_file $reports/route_antennas_global.rpt
 
 # Repair timing on global routes
-# The 10 ps setup margin covers the gap between these estimates and the
-# extracted wires, which took 8 ps from an input path at sign-off.
+# The 15 ps setup margin covers the gap between these estimates and the
+# extracted wires, which took 8 ps from an input path at sign-off, and
+# leaves the ECO stage room: with no margin here the routed top of a clean
+# build started the ECO at -21.9 ps, whose repair stopped at +2.1 ps, and
+# sign-off read -6.2 ps from a staging bank's SRAM to its fail flag.
 puts "route: repair timing"
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
