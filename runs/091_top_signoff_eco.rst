@@ -112,3 +112,15 @@ It gave SIGNOFF PASS in about 105 minutes: 29 checks pass, with setup
 +2.6 ps and hold +18.9 ps, IR drop 1.33%, power 492.1 mW at the virus window
 (SRAMs from typical-only Liberty, so an estimate), line and branch coverage
 99.3% and 98.6%, and mutants 93.3% and 90%.
+
+Later finding: the build behind runs 089 to 092 was stale
+---------------------------------------------------------
+
+The top's synthesis stamp held the engine's Liberty by name and not by
+content. The top netlist of these runs (40,045 cells) was therefore
+synthesized against the engine's views of before run 090, and was kept when
+the engine changed. A clean checkout synthesizes 39,995 cells against the
+engine of run 090, and its whole sign-off (run 094, record
+``runs/093_clean_make_signoff.rst``) missed setup by 6.2 ps. Runs 089 to
+092 do not rebuild from the committed files, and their figures stand only
+for that build.

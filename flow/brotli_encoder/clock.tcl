@@ -260,9 +260,14 @@ if {[uplevel #0 $engine_script] > [uplevel #0 $top_script]} {
 }
 
 # Balance the banks to the top's registers
+# The banks' clock pins aim 20 ps before the registers' mean arrival. Their
+# read paths start 240 ps after the clock, at SS, and the fail compare of
+# each bank ends at a register, while their write paths start at registers.
+# Sign-off also puts each bank's clock pin, behind its clock gate, about
+# 16 ps later than the layout's extracted wires do.
 set bank_pins [lmap item $bank_clocks {get_pins [[[lindex $item 0] getInst] getName]/clk}]
 set bank_script [list mean_pin_arrival $bank_pins]
-delay_until_matched "bank clock pins" $bank_script {mean_register_arrival clk} clock_banks
+delay_until_matched "bank clock pins" $bank_script {expr {[mean_register_arrival clk] - 20.0}} clock_banks
 foreach pin $bank_pins {
     puts [format "clock: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }

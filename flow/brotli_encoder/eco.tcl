@@ -160,8 +160,12 @@ report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_sh
 # repaired there with functional setup in view. A shift repair left free
 # padded about 150 ingress registers behind the ingress valid's select and
 # cost those paths 94 ps of functional setup at sign-off. Every cell, and
-# every net but those after the scan inputs' port buffers, is held for this
-# repair only.
+# every net but those after the input ports' buffers, is held for this
+# repair only. The ingress data inputs are open too: their shift-mode hold
+# counts from the scan clock's arrival and came out 13 ps below their
+# functional hold, at -0.5 ps on an ingress register. Opening every input
+# let the repair pad the ingress valid, which selects every ingress
+# register, and cost 84 ps of functional setup.
 set held_cells {}
 foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch]} {
@@ -171,7 +175,7 @@ foreach inst [$block getInsts] {
 }
 set scan_nets {}
 foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+    if {![string match scan_in* [$bterm getName]] && ![string match s_axis_tdata* [$bterm getName]]} {
         continue
     }
     foreach iterm [[$bterm getNet] getITerms] {
@@ -189,7 +193,7 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
-puts "eco: [dict size $scan_nets] scan input nets open to the shift repair"
+puts "eco: [dict size $scan_nets] scan and ingress data nets open to the shift repair"
 
 # Repair hold in the shift mode
 puts "eco: repair shift hold"
