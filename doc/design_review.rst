@@ -101,7 +101,7 @@ The results name the records in ``runs/`` of the runs that gave them.
      - ``test=bist`` (random phase), ``test=bist_fault``, the crossings check
      - Pass. The runs pass (run 072), and the top's crossings check passes
        on its routed netlist (run 083) and on the netlist after the ECO
-       (run 092)
+       (runs 094 and 097)
    * - R10
      - A 1.5% top and 0.7% engine split passes each level but gives 2.2% at a
        clock gate against 1.6%, and the engine fed over all its pins left out
@@ -110,17 +110,22 @@ The results name the records in ``runs/`` of the runs that gave them.
      - The levels share 2.4% as 1.68% and 0.72%; a project script adds both
        levels at every clock cell; the engine is fed at the M7 landings
      - Sign-off IR at both levels and the clock-cell IR script
-     - Pass. Fed at the top's M7 landings every 5.4 um, the engine drops
-       0.695% (run 090); the top drops 1.32% and 1.33% (run 091); both levels
-       added reach 1.332% at the worst clock cell (``make clock-ir``, run 091)
+     - Open. Fed at the top's M7 landings every 5.4 um, the engine drops
+       0.695% (runs 090 and 095); the top drops 1.33% and 1.29% on a clean
+       build (run 094); both levels added reach 1.332% at the worst clock
+       cell on the stale build of run 091 (``make clock-ir``). Run 097, on
+       the present commit, counted the engines at 0 mW, so its IR figures
+       and the clock-cell sum on it are not valid; open
    * - R11
      - One 2 um strap a bump row drops about 3.1% in M8 and M9 alone
      - High
      - 2 um VDD and VSS straps 7 to 8 um apart on M8 and M9, two M9 straps
        under each bump, M7 over the engines at most 15 um apart
      - The top's first IR run on the placed grid
-     - Pass. The top drops 1.32% on VDD and 1.33% on VSS against 1.68% on its
-       database after the ECO, fed at the bumps (run 091)
+     - Pass on the clean build of run 094: the top drops 1.33% on VDD and
+       1.29% on VSS against 1.68% on its database after the ECO, fed at the
+       bumps. Not yet read on the present commit (run 097 left the engines'
+       power out)
    * - R12
      - At 115,000 cells no lane count in range came within 15%, so six stayed
        and the level could not be signed off
@@ -146,10 +151,11 @@ The results name the records in ``runs/`` of the runs that gave them.
      - Budget lines for OCV, the top's tree branched from the H-tree root,
        LVT trunk buffers
      - The flat insertion and skew script after clock tree synthesis
-     - Pass. Flat insertion is 483.0 ps against 650 ps and flat skew 96.6 ps
+     - Pass. Flat insertion is 492.8 ps against 650 ps and flat skew 117.4 ps
        against 120 ps between flop, latch and SRAM clock pins, with the 5%
-       derates (``make flat-clocks``, run 091); counted with clock gates as
-       sinks the skew is 163.4 ps
+       derates (``make flat-clocks``, run 097); counted with clock gates as
+       sinks the skew is 168.2 ps. The margin is thin since the banks'
+       clocks were moved early
 
 Second review
 -------------
@@ -176,8 +182,8 @@ Second review
      - ``test=resets`` (reset in each ``clk`` phase of an ``axil_clk``
        cycle), the crossings check
      - Pass. The runs pass (run 072), and the top's crossings check passes
-       with the reset synchronizer's first flop feeding one flop (runs 083
-       and 092)
+       with the reset synchronizer's first flop feeding one flop (runs 083,
+       094 and 097)
    * - S2
      - The cache holds 10, 50, 12, 90 and the next distance is 12; hardware
        that compares the four entries first emits symbol 2, which a match

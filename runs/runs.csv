@@ -43,3 +43,8 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 089,brotli_encoder,40045,signoff-partial,-1.1,n/a,18.9,n/a,0,0,458.3 x 596.4,76.0,n/a,n/a,n/a,091_top_signoff_eco.rst
 091,brotli_encoder,40045,signoff,2.6,0.0,18.9,n/a,0,0,458.3 x 596.4,76.1,82243,10610.6,19.3,091_top_signoff_eco.rst
 092,brotli_encoder,40045,signoff,2.6,0.0,18.9,n/a,0,0,458.3 x 596.4,76.1,82249,10610.6,19.3,091_top_signoff_eco.rst
+093,brotli_engine,42575,signoff,36.6,0.0,3.2,n/a,0,0,317.1 x 134.5,53.2,52792,7805.1,n/a,093_clean_make_signoff.rst
+094,brotli_encoder,39995,signoff,-6.2,-10.4,1.6,n/a,0,0,458.3 x 596.4,76.2,83316,10810.8,n/a,093_clean_make_signoff.rst
+095,brotli_engine,42575,signoff,36.6,0.0,3.2,n/a,0,0,317.1 x 134.5,53.2,52792,7805.1,n/a,093_clean_make_signoff.rst
+096,brotli_encoder,39995,signoff-partial,-2.4,n/a,n/a,n/a,0,0,458.3 x 596.4,n/a,n/a,n/a,n/a,093_clean_make_signoff.rst
+097,brotli_encoder,39995,signoff,9.7,0.0,10.7,n/a,0,0,458.3 x 596.4,n/a,79792,10361.0,16.1,093_clean_make_signoff.rst

@@ -3,20 +3,20 @@ brotli_encoder,bench_command_slots,2775
 brotli_encoder,bench_encode_cycles,2728
 brotli_encoder,bench_virus_from_ns,252
 brotli_encoder,bench_virus_to_ns,461
-brotli_encoder,cell_area_um2,10611
+brotli_encoder,cell_area_um2,10361.1
 brotli_encoder,core_area_um2,273343
 brotli_encoder,die_area_um2,275626
 brotli_encoder,encode_rate,0.983063
 brotli_encoder,excepted_endpoints,322
 brotli_encoder,exceptions,22
-brotli_encoder,hold_slack_ns,0.018862
-brotli_encoder,max_delays_ns,12.9783
+brotli_encoder,hold_slack_ns,0.010691
+brotli_encoder,max_delays_ns,13.0423
 brotli_encoder,period_ns,0.714
-brotli_encoder,power_mw,492.079
-brotli_encoder,setup_slack_ns,0.002641
-brotli_encoder,synth_cells,40025
+brotli_encoder,power_mw,95.9516
+brotli_encoder,setup_slack_ns,0.009694
+brotli_encoder,synth_cells,39995
 brotli_encoder,timed_endpoints,66676
-brotli_encoder,wire_length_um,1.48937e+06
+brotli_encoder,wire_length_um,1.43708e+06
 brotli_engine,bench_command_slots,2775
 brotli_engine,bench_encode_cycles,2728
 brotli_engine,bench_virus_from_ns,252
