@@ -101,7 +101,7 @@ The results name the records in ``runs/`` of the runs that gave them.
      - ``test=bist`` (random phase), ``test=bist_fault``, the crossings check
      - Pass. The runs pass (run 072), and the top's crossings check passes
        on its routed netlist (run 083) and on the netlist after the ECO
-       (runs 094 and 097)
+       (runs 094, 097 and 100)
    * - R10
      - A 1.5% top and 0.7% engine split passes each level but gives 2.2% at a
        clock gate against 1.6%, and the engine fed over all its pins left out
@@ -110,22 +110,21 @@ The results name the records in ``runs/`` of the runs that gave them.
      - The levels share 2.4% as 1.68% and 0.72%; a project script adds both
        levels at every clock cell; the engine is fed at the M7 landings
      - Sign-off IR at both levels and the clock-cell IR script
-     - Open. Fed at the top's M7 landings every 5.4 um, the engine drops
-       0.695% (runs 090 and 095); the top drops 1.33% and 1.29% on a clean
-       build (run 094); both levels added reach 1.332% at the worst clock
-       cell on the stale build of run 091 (``make clock-ir``). Run 097, on
-       the present commit, counted the engines at 0 mW, so its IR figures
-       and the clock-cell sum on it are not valid; open
+     - Pass. Fed at the top's M7 landings every 5.4 um, the engine drops
+       0.695% on VDD and 0.665% on VSS against 0.72% (run 099); the top,
+       with the four engines' power, drops 1.360% and 1.263% against 1.68%
+       (run 100); both levels added reach 1.360% at the worst clock cell, a
+       top trunk buffer, against 1.6%, and 1.360% at the worst cell of any
+       kind against 2.4% (``make clock-ir`` on runs 099 and 100)
    * - R11
      - One 2 um strap a bump row drops about 3.1% in M8 and M9 alone
      - High
      - 2 um VDD and VSS straps 7 to 8 um apart on M8 and M9, two M9 straps
        under each bump, M7 over the engines at most 15 um apart
      - The top's first IR run on the placed grid
-     - Pass on the clean build of run 094: the top drops 1.33% on VDD and
-       1.29% on VSS against 1.68% on its database after the ECO, fed at the
-       bumps. Not yet read on the present commit (run 097 left the engines'
-       power out)
+     - Pass. Fed at the bumps, the top drops 1.360% on VDD and 1.263% on
+       VSS against 1.68% on its database after the ECO (run 100, from a
+       clean checkout; maps by ``make ir-maps``)
    * - R12
      - At 115,000 cells no lane count in range came within 15%, so six stayed
        and the level could not be signed off
@@ -153,7 +152,7 @@ The results name the records in ``runs/`` of the runs that gave them.
      - The flat insertion and skew script after clock tree synthesis
      - Pass. Flat insertion is 492.8 ps against 650 ps and flat skew 117.4 ps
        against 120 ps between flop, latch and SRAM clock pins, with the 5%
-       derates (``make flat-clocks``, run 097); counted with clock gates as
+       derates (``make flat-clocks`` on runs 099 and 100); counted with clock gates as
        sinks the skew is 168.2 ps. The margin is thin since the banks'
        clocks were moved early
 
@@ -183,7 +182,7 @@ Second review
        cycle), the crossings check
      - Pass. The runs pass (run 072), and the top's crossings check passes
        with the reset synchronizer's first flop feeding one flop (runs 083,
-       094 and 097)
+       094, 097 and 100)
    * - S2
      - The cache holds 10, 50, 12, 90 and the next distance is 12; hardware
        that compares the four entries first emits symbol 2, which a match

@@ -566,3 +566,33 @@ Two RTL changes followed the freeze, each with its reason.
        and 55 pins of the unbuffered select broke the slew limit
      - 244 flops more, ``mbist_done`` unchanged at 2,571 cycles (run 084)
 
+
+Figures of the signed-off build
+-------------------------------
+
+One ``make signoff`` call on a clean checkout of commit ``251300c`` signed
+off both levels on the frozen RTL with the two changes above (runs 099 and
+100, record ``runs/099_clean_signoff_pass.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Engine (run 099)
+     - Top (run 100)
+   * - Synthesized cells
+     - 42,575
+     - 39,995 of its own
+   * - Placed cells
+     - 52,792
+     - 79,792 of its own
+   * - Outline (die)
+     - 319.3 × 136.6 um
+     - 460.5 × 598.6 um (1.30:1)
+   * - Utilization at the floorplan and after placement
+     - 48.8% and 53.2%
+     - 76.0% after placement
+   * - Line and branch coverage
+     - 99.1% and 98.3%
+     - 99.3% and 98.6%

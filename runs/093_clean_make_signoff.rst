@@ -159,3 +159,6 @@ Open
 - The top's IR drop and the clock-cell IR sum on the present commit are
   not measured.
 - Flat skew has 2.6 ps of margin, engine hold 3.2 ps.
+
+These open items were closed by runs 099 and 100, one ``make signoff``
+call on a clean checkout (record ``runs/099_clean_signoff_pass.rst``).

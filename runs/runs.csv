@@ -48,3 +48,6 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 095,brotli_engine,42575,signoff,36.6,0.0,3.2,n/a,0,0,317.1 x 134.5,53.2,52792,7805.1,n/a,093_clean_make_signoff.rst
 096,brotli_encoder,39995,signoff-partial,-2.4,n/a,n/a,n/a,0,0,458.3 x 596.4,n/a,n/a,n/a,n/a,093_clean_make_signoff.rst
 097,brotli_encoder,39995,signoff,9.7,0.0,10.7,n/a,0,0,458.3 x 596.4,n/a,79792,10361.0,16.1,093_clean_make_signoff.rst
+098,brotli_encoder,39995,signoff-partial,n/a,n/a,n/a,n/a,0,0,458.3 x 596.4,n/a,n/a,n/a,n/a,093_clean_make_signoff.rst
+099,brotli_engine,42575,signoff,36.6,0.0,3.2,n/a,0,0,317.1 x 134.5,53.2,52792,7805.1,4.4,099_clean_signoff_pass.rst
+100,brotli_encoder,39995,signoff,9.7,0.0,10.7,n/a,0,0,458.3 x 596.4,76.0,79792,10361.1,16.1,099_clean_signoff_pass.rst

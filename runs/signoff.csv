@@ -12,7 +12,7 @@ brotli_encoder,exceptions,22
 brotli_encoder,hold_slack_ns,0.010691
 brotli_encoder,max_delays_ns,13.0423
 brotli_encoder,period_ns,0.714
-brotli_encoder,power_mw,95.9516
+brotli_encoder,power_mw,490.918
 brotli_encoder,setup_slack_ns,0.009694
 brotli_encoder,synth_cells,39995
 brotli_encoder,timed_endpoints,66676
