@@ -62,7 +62,7 @@ later changes listed there with their reasons.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (38 minutes on a clean clone of commit 59e6703 here, beside a whole sign-off run) |
+| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (35 minutes on a clean clone of commit 19436b3 with an empty home folder, run alone; its two scan runs on a wrong chain list and on a tied scan input must fail, and do) |
 | `make brotli_engine-route` | Engine from synthesis through detailed routing |
 | `make brotli_encoder-route` | Top level through detailed routing (builds the engine's views first) |
 | `make brotli_encoder-eco` | The timing ECO on the routed top |
