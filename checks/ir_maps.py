@@ -100,7 +100,7 @@ def draw(level, folder, net, supply, limit, step, output):
 def main():
     parser = argparse.ArgumentParser(description="Draws the static drop of each rail as a PNG map.")
     parser.add_argument("--level", action="append", required=True, metavar="NAME=FOLDER:LIMIT",
-                        help="a level's sign-off output folder and its drop limit in percent, such as engine=build/signoff/brotli_engine:0.72")
+                        help="a level's sign-off output folder and its drop limit in percent, such as engine=build/signoff/brotli_engine:0.80")
     parser.add_argument("--out", required=True, help="folder for ir_NAME_vdd.png and ir_NAME_vss.png")
     parser.add_argument("--supply", type=float, default=0.63)
     parser.add_argument("--step", type=float, default=1.0, help="raster square in um")

@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-# 3% per rail at 1.25 times the virus power, shared with the engines (0.9%): 2.1% / 1.25
-ir_drop_pct = 1.68
+# 3% per rail at 1.25 times the virus power, shared with the engines (1.0%): 2.0% / 1.25
+ir_drop_pct = 1.60
 
 [routing]
 # the top routes on up to M7; M8 and M9 carry power
@@ -95,3 +95,10 @@ load_ff = 10.0
 figure = "encode_rate"
 value = "bench_encode_cycles / bench_command_slots"
 max = 1.0
+
+# outline at RTL freeze: four engines at 62% start utilization stacked with 10 um
+# channels, the frozen floorplan's strips (141.2 um across, 52.2 um up) and 1.3:1
+# give at least 229,400 um2; the bound leaves an engine die 275 to 284 um wide
+[[goal]]
+figure = "die_area_um2"
+max = 235000
