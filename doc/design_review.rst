@@ -193,3 +193,144 @@ Second review
        ingress rule by which the match finder counts symbols
      - Case file ``distances``, ``test=cases`` and the model's decode test
      - Pass. ``test=cases`` and the model's decode test (run 072)
+
+Outline at RTL freeze
+---------------------
+
+The third table holds the review of the outline goals that RTL freeze set
+(O1 to O3), and the cases of a review of the plan's section "Floorplan at
+RTL freeze" (P1 to P9), worked before the new floorplan was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 23 18 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - O1
+     - With the strips measured die edge to die edge (141.2 um across, not
+       140), a 280 um engine core gives a 423.5 by 550.5 um top, 233,160 um2
+       against a first bound of 232,000 um2
+     - High
+     - The strips are taken as measured, the smallest 1.3:1 die (229,400
+       um2) is derived, and the top's goal is 235,000 um2, which leaves an
+       engine die 275 to 284 um wide
+     - The first floorplan of the new top, against the goal
+     - Pass. The top is 417.3 by 542.4 um (226,330 um2, 1.300:1) on an
+       engine die 281.6 um wide (run 103)
+   * - O2
+     - A 62% single-row engine has about 15,500 um2 for cells, less than
+       the 18,230 um2 of run 004, which had 2,643 congested gcell edges; its
+       five pin channels shrink to about 11 um
+     - High
+     - A 62% trial floorplan through placement, global route and IR comes
+       first, with the two end columns facing the loader and packer strips
+       so that four channels of 17.9 um remain
+     - The trial's placement, global route and congestion map (runs 101,
+       102 and 104)
+     - Pass. Run 101 showed that rows under 14 um got no taps and stayed
+       empty (14,419 congested edges); with taps in them, run 102 routes
+       with no overflow and no violation (821 congested edges after
+       placement), and run 104 with M5 kept over the literal-code SRAMs
+       likewise (1,215 edges in the routing stage), though its top was not
+       closed and the build keeps run 102
+   * - O3
+     - The engine stood at 0.695% of its 0.72% with about 27% more power
+       density to come, while the top's drop at the engines' pins was only
+       0.40% to 0.45% of its 1.68%; pin escape over the SRAMs would take the
+       strap tracks
+     - High
+     - The split becomes 1.60% top and 0.80% engine; the literal-code
+       SRAMs' pins escape in the channels
+     - The engine's IR on the trial floorplan, the top's IR, and a count of
+       signal wire over each SRAM
+     - Pass on the split: the engine drops 0.680% (VDD) and 0.653% (VSS)
+       against 0.80% (run 102). Open on the escape: M5 over each
+       literal-code SRAM carries 440 to 1,320 um of signal wire in run 102;
+       run 104 blocked it, but its top did not close in time
+   * - P1
+     - Channel 2 serves insert-and-copy table 2, the distance codes and
+       lane 0: 992 signal pins against about 836 vertical M3 and M5 tracks
+     - High
+     - The plan gives the pins and tracks of each channel; the distance-code
+       SRAM, which has no literal-code straps, lets its pins climb over its
+       own column on M5
+     - Detailed routing of the engine
+     - Pass. Runs 102 and 104 route with no violation; 6,360 um of M5 lie
+       over the distance-code SRAM
+   * - P2
+     - A 26.1 um band has about 910 M4 and M6 tracks against about 790
+       bits that cross it at the command unit, and the 20 um band of run 004
+       was congested
+     - High
+     - Taps in the channel rows let the lane and loader logic leave the
+       band, and M6 over the SRAM row stays open to signals
+     - Global route of the engine
+     - Pass. No overflow in runs 102 and 104; the congested edges lie in
+       the band above lanes 0 to 3
+   * - P3
+     - The literal-code SRAM's read data pins lie at the south end of its
+       84 um edge, up to 94 um from the band, in the cycle of the lane's code
+       select
+     - Medium
+     - None in the floorplan (flipping the SRAMs about the x axis was not
+       tried); the path is timed
+     - Engine setup at SS
+     - Pass. Setup +28.8 ps at sign-off (run 102), +37.5 ps in the flow
+       (run 104)
+   * - P4
+     - At a quarter more power density the old drop, 0.695%, would become
+       about 0.88%, over the new 0.80%; the packer strip narrows from 21.6 to
+       12 um
+     - High
+     - The added M5 straps over the literal-code SRAMs and the packer strip
+       stay; the engine is fed at the new top's landings
+     - The engine's IR on the new floorplan
+     - Pass. 0.680% and 0.653% (run 102); the worst points are context-map
+       SRAMs, not the packer
+   * - P5
+     - The two levels' limits add to 2.40% at an engine clock buffer against
+       the 1.6% for clock cells
+     - Medium
+     - None needed in the limits: the project's clock-cell IR check adds the
+       top's drop at each engine's pins to the engine's drop at every clock
+       cell and holds the sum to 1.6%
+     - ``make clock-ir`` on the whole runs
+     - Open until the whole runs of the new floorplan
+   * - P6
+     - The engine's ``clk`` pin stands in channel 2, the channel with most
+       pins, and the longest clock arm is only 5% shorter
+     - Medium
+     - The pin stays in the channel nearest the middle; the budgets are
+       judged on the built trees
+     - Clock latencies at both levels, flat insertion and skew
+     - Pass at the engine: the clocks check passes (run 102); flat figures
+       follow in the whole runs
+   * - P7
+     - The 12 um packer strip has about 918 um2 of rows for the packer, lane
+       5's 332 escapes and denser straps
+     - Medium
+     - The packer stands at the band's east end and in the strip
+     - Placement, routing and IR of the engine
+     - Pass. No violation, and the packer is not among the worst IR points
+       (run 102)
+   * - P8
+     - The east strip's parts add to 112.5 um, not 113.6 um; the stitcher
+       strip loses 16% of its tracks
+     - Low
+     - The plan's figures are corrected (113.7 um, 27.7 um to the die edge)
+     - Routing of the top
+     - Pass. The top routes with no violation (run 103)
+   * - P9
+     - The plan's widths add to 279.1 um, not 279.4 um, and the engine
+       stands near 66% after placement
+     - Low
+     - The plan gives the east strip as taking the rounding and states the
+       growth in placement
+     - The floorplan log and the placed utilization
+     - Pass. Core 279.40 by 120.42 um at 62.0%, 65.8% after placement (run
+       102)

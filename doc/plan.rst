@@ -403,6 +403,137 @@ Engines route signals on M1 to M6, and the top on M1 to M7.
 M8 and M9 carry only power, and VDD and VSS bumps alternate on a 50 um array
 over the whole outline.
 
+Floorplan at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen netlists set new outline goals: at most 35,000 um2 for the engine
+die and 235,000 um2 for the top die.
+The engine is brought to the specification's 62% starting utilization and
+the top is drawn around four such engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Part
+     - Size
+     - Derivation
+   * - Engine core
+     - 279.4 × 120.4 um
+     - 6,138 um2 of cells at the floorplan and 14,723 um2 of SRAM at 62%
+       give 33,646 um2; the height is the 92.2 um tallest column (a
+       literal-code SRAM, a 2.16 um gap and its context map), its 2.16 um
+       halo and a 26.1 um logic band
+   * - Engine die
+     - 281.6 × 122.6 um (34,513 um2)
+     - The core and a 1.08 um ring
+   * - SRAM columns
+     - 183.7 um
+     - Nine 16.72 um columns and the 33.25 um distance-code column
+   * - End strips
+     - 11.9 and 12.0 um
+     - West of the command FIFO's column, which turns its pins west to the
+       table loader, and east of the last lane's column, which turns its pins
+       east to the packer; the east strip takes the rounding to the site grid
+   * - Pin channels
+     - 4 × 17.9 um
+     - Between facing columns: literal FIFO and insert-and-copy tables 0
+       and 1; insert-and-copy table 2 with the distance codes and lane 0;
+       lanes 1 and 2; lanes 3 and 4
+   * - Top die
+     - 417.3 × 542.4 um (226,330 um2)
+     - 20 um south strip, four engines, three 10 um channels and a 2 um
+       north margin; the width is the height over 1.3
+   * - West strip
+     - 22 um
+     - Ingress registers and the distributor, as before
+   * - East strip
+     - 113.7 um
+     - An 8 um channel, four 16.72 um banks with a 10 um channel between the
+       pairs, then 27.7 um to the die edge for the stitcher and egress (33 um
+       before)
+
+Columns from west to east, with their pin sides:
+
+.. code-block:: text
+
+   | loader strip | cmd FIFO (R0, pins W) | lit FIFO (MY, pins E) | channel 1 |
+   | ins-copy 0,1 (R0, pins W) | ins-copy 2 + distance (MY, pins E) | channel 2 |
+   | lane 0 (R0, pins W) | lane 1 (MY, pins E) | channel 3 |
+   | lane 2 (R0, pins W) | lane 3 (MY, pins E) | channel 4 |
+   | lane 4 (R0, pins W) | lane 5 (MY, pins E) | packer strip |
+
+Backs of neighbouring columns touch.
+Each lane column holds the lane's literal-code SRAM with its context map
+above it, so a lane's 269 plus 67 SRAM pins, all on M4 on the pin side,
+escape into one channel or strip.
+A 17.9 um channel has about 370 M5 and 500 M3 tracks for the escape of two
+columns.
+The router still lays 440 to 1,320 um of M5 signal wire over each
+literal-code SRAM between its straps (run 102); keeping M5 free there was
+tried (run 104) and is not yet in the build.
+The rows in the channels and strips are 13.6 and 9.8 um wide once the
+2.16 um halos are taken off, and they carry taps, so lane and loader logic
+can stand beside its SRAM pins.
+Without taps in rows under 14 um the placer had only the band, which the
+placed cells (7,419 um2) overfill.
+The cells grow from 6,138 to about 7,400 um2 in placement (buffers, and scan
+flops in place of plain ones), so the engine stands near 66% after placement.
+
+The pins that escape into each channel, against its vertical M3 and M5
+tracks less the M5 straps, are the figure to watch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Channel or strip
+     - SRAMs on it
+     - Signal pins
+     - Share of about 836 tracks
+   * - West strip (11.9 um, about 555 tracks)
+     - Command FIFO
+     - 267
+     - 48% of its own
+   * - Channel 1
+     - Literal FIFO, insert-and-copy 0 and 1
+     - 417
+     - 50%
+   * - Channel 2
+     - Insert-and-copy 2, distance codes, lane 0
+     - 992
+     - 119%
+   * - Channels 3 and 4
+     - Two lanes each
+     - 664
+     - 79%
+   * - East strip (12.0 um, about 533 tracks)
+     - Lane 5
+     - 332
+     - 62% of its own
+
+Channel 2 has more pins than vertical tracks, because the distance-code
+SRAM has 521 pins on its 46.8 um edge.
+Its pins leave on M4 and also climb over the SRAM's own column, which has no
+literal-code straps to keep, so the channel still routes (run 102 has no
+violation).
+M4 and M6 in the 26.1 um band give about 910 horizontal tracks against about
+790 bits that cross the band at the command unit (the loader's rows, the
+command FIFO, literals and block types).
+
+The engine's ``clk`` pin stays on the SRAM-row edge, in the channel nearest
+the middle.
+The smaller engine shortens its clock tree, so its 320 ps budget from pin to
+flops keeps its margin; the top's trunk keeps its route along the middle
+channel, with the engine pins about 26 um closer together than before.
+
+The engine's power in the virus window, about 98.7 mW, now falls on 34,513
+instead of 43,616 um2, 26% denser, and the current under the literal-code
+SRAMs and the packer rises with it.
+The engine's share of the drop is raised to 0.80% and the top's lowered to
+1.60% (the architecture's section "Power grid and IR drop"); the top's drop
+at the engines' pins was 0.40% to 0.45% in the signed-off build.
+
 Power grid and IR drop
 ----------------------
 
@@ -418,14 +549,18 @@ their drops add.
      - At 1.25 × virus power
      - At virus power
    * - Top, from the bumps to the engines' pins and the top's cells
-     - 2.1%
-     - 1.68%
+     - 2.0%
+     - 1.60%
    * - Engine, from the top's M7 landings to its cells
-     - 0.9%
-     - 0.72%
+     - 1.0%
+     - 0.80%
    * - Clock buffers and gates, both levels added
      - 2.0%
      - 1.6%
+
+The split was 1.68% and 0.72% until RTL freeze; the 62% engines raise the
+engine's power density by about a quarter, while the top's drop at the
+engines' pins was only 0.40% to 0.45%, so 0.08 points moved to the engine.
 
 The engine grid has M1 and M2 rails and M5 and M6 straps, denser over the
 packer and the literal-code SRAMs, with its pins on M6.

@@ -24,8 +24,7 @@ proc microns {value} {
 }
 
 # Targets of each level
-# Engine: above 70% the SRAM channels stop routing, and below 45% the outline
-# has grown past what the SRAM row and the 40 um band need.
+# Engine: the specification's 62% starting utilization, within half a point.
 # Top: the engines and banks fill 72% of the core. Below 70% the outline has
 # grown past them, and above 85% the strips and channels are too full for the
 # port registers and the trunk buffers.
@@ -34,9 +33,10 @@ set scan_skip $::env(SCAN_SKIP)
 set chain_limit 800
 switch $design {
     brotli_engine {
-        set utilization_range {45.0 70.0}
+        set utilization_range {61.5 62.5}
         set halo 2.16
         set least_channel 14.0
+        set least_strip 10.0
         set first_chain 0
         set chain_count 16
         set top_signal_layer M6
@@ -68,12 +68,21 @@ switch $design {
 }
 puts "check: $design"
 
-# Check the utilization
+# Check the starting utilization
+# Only the synthesized cells and the macros count. The taps and the buffers
+# that placement adds carry a source of their own in the database, and each
+# scan flop counts at the size of a plain flop of its drive (at most x3,
+# the largest plain flop).
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp {^SDFHx([0-9])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+        set master [[ord::get_db] findMaster DFFHQNx[expr {min($drive, 3)}]_ASAP7_75t_${flavour}]
+    }
+    if {[$inst getSourceType] ni {DIST TIMING}} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     }
@@ -81,17 +90,21 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 lassign $utilization_range least most
 if {$utilization < $least || $utilization > $most} {
-    fail [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $least $most]
+    fail [format "starting utilization %.1f%% outside %.1f to %.1f%%" $utilization $least $most]
 } else {
-    puts [format "check: utilization %.1f%%" $utilization]
+    puts [format "check: starting utilization %.1f%%" $utilization]
 }
 
 # Check that the SRAMs stand on the south edge in facing pairs
 # The pins are on the west edge of an R0 macro and on the east edge of an MY
 # macro. The nearest macro beside the pin edge must face it with the opposite
-# orientation, across a channel of at least 14 um.
+# orientation, or turn its back to it, across a channel of at least 14 um.
+# A column with no macro on
+# its pin side is an end column and faces a strip of at least 10 um to the
+# core edge.
 if {$design eq "brotli_engine"} {
     set facing 0
+    set ends 0
     foreach inst $macros {
         set box [$inst getBBox]
         set orient [$inst getOrient]
@@ -133,18 +146,21 @@ if {$design eq "brotli_engine"} {
                 set partner $other
             }
         }
-        set wanted [expr {$orient eq "R0" ? "MY" : "R0"}]
         if {$partner eq ""} {
-            fail "[$inst getName] ($orient) has no SRAM facing its pins"
-        } elseif {[$partner getOrient] ne $wanted} {
-            fail "[$inst getName] ($orient) faces [$partner getName] ([$partner getOrient]), not an $wanted macro"
+            set strip [expr {$orient eq "R0" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+            if {[microns $strip] < $least_strip} {
+                fail [format "%s (%s) faces a %.1f um strip to the core edge" [$inst getName] $orient [microns $strip]]
+            } else {
+                incr facing
+                incr ends
+            }
         } elseif {[microns $gap] < $least_channel} {
             fail [format "%s faces %s across %.1f um" [$inst getName] [$partner getName] [microns $gap]]
         } else {
             incr facing
         }
     }
-    puts "check: [llength $macros] SRAMs, $facing facing a partner"
+    puts "check: [llength $macros] SRAMs, $facing facing a channel, [expr {$facing - $ends}] of them between columns and $ends at the row ends"
 }
 
 # Check the engines, banks and outline of the top

@@ -55,22 +55,25 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2" $cell_area $macro_area]
 
 # Lay out the SRAM row as columns
-# Each column is a list of macros stacked from the south edge up. Columns come
-# in facing pairs, MY on the west and R0 on the east, so that the pins, which
-# an unmirrored macro has on its west edge, face the channel between the pair.
-# From west to east: the FIFOs, the command unit's tables, then two lanes a
-# pair, with each lane's context map above its literal codes.
+# Each column is a list of macros stacked from the south edge up. An
+# unmirrored macro (R0) has its pins on its west edge and a mirrored one (MY)
+# on its east edge. The two end columns face outwards, the command FIFO to
+# the loader strip on the west and the last lane to the packer strip on the
+# east, and the columns between them stand in facing pairs, MY on the west
+# and R0 on the east, around four pin channels. Backs of neighbouring
+# columns touch. From west to east: the FIFOs, the command unit's tables,
+# then the lanes, with each lane's context map above its literal codes.
 set columns {}
-lappend columns [list MY $command_fifo]
-lappend columns [list R0 $literal_fifo]
-lappend columns [list MY [lrange $insert_copy 0 1]]
-lappend columns [list R0 [list [lindex $insert_copy 2] $distance_code]]
+lappend columns [list R0 $command_fifo]
+lappend columns [list MY $literal_fifo]
+lappend columns [list R0 [lrange $insert_copy 0 1]]
+lappend columns [list MY [list [lindex $insert_copy 2] $distance_code]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set orient [expr {$lane % 2 == 0 ? "MY" : "R0"}]
+    set orient [expr {$lane % 2 == 0 ? "R0" : "MY"}]
     lappend columns [list $orient [list [lindex $literal_codes $lane] [lindex $context_maps $lane]]]
 }
 if {[llength $columns] % 2} {
-    error "floorplan: an odd number of SRAM columns ($lanes lanes) leaves one without a partner"
+    error "floorplan: an odd number of SRAM columns ($lanes lanes) leaves an end column without a strip"
 }
 
 # Measure the columns
@@ -91,30 +94,37 @@ foreach column $columns {
 set macro_width [tcl::mathop::+ {*}$column_widths]
 
 # Size the core
-# The height is the tallest column, its halo and the 40 um band. The width
-# gives the starting utilization over cells and SRAMs together, and never
-# less than the SRAM row. Where the row sets the width, the band still keeps
-# its depth, because a 30 um band left 16 times as many congested gcell edges.
+# The core holds cells and SRAMs at the specification's 62% starting
+# utilization. The height is the tallest column, its halo and the band of
+# logic beside the row; the width follows from the area. What the SRAM
+# columns leave of the width goes to the two end strips and the four pin
+# channels, the channels taking CHANNEL_SHARE times an end strip's width,
+# since each serves two columns of pins and an end strip one.
 set site_width 0.054
 set row_height 0.27
 set utilization 0.62
-set band_depth 40.0
+set band_depth $::env(BAND_DEPTH)
+set channel_share $::env(CHANNEL_SHARE)
 set halo 2.16
-set channel_width 18.9
-set loader_width 17.28
-set packer_least 21.6
+set least_channel 14.0
 set core_height [expr {$column_height + $halo + $band_depth}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set pairs [expr {[llength $columns] / 2}]
-set row_width [expr {$loader_width + $macro_width + $pairs * $channel_width + $packer_least}]
-if {$core_width < $row_width} {
-    puts [format "floorplan: widened from %.1f to %.1f um for the SRAM row" $core_width $row_width]
-    set core_width $row_width
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set channel_count [expr {[llength $columns] / 2 - 1}]
+set spare [expr {$core_width - $macro_width}]
+set end_width [expr {$spare / (2 + $channel_count * $channel_share)}]
+set end_width [expr {floor($end_width / $site_width) * $site_width}]
+set channel_width [expr {($spare - 2 * $end_width) / $channel_count}]
+set channel_width [expr {floor($channel_width / $site_width) * $site_width}]
+if {$channel_width < $least_channel} {
+    error [format "floorplan: pin channels of %.1f um, under %.1f um" $channel_width $least_channel]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "floorplan: core %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
-      [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+set loader_width $end_width
+puts [format "floorplan: core %.2f x %.2f um, %.2f%% utilization, band %.1f um" $core_width $core_height \
+      [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] \
+      [expr {$core_height - $column_height - $halo}]]
+puts [format "floorplan: end strips %.2f um, %d pin channels of %.2f um" $end_width $channel_count $channel_width]
 
 # Make the die and the rows
 set margin 1.08
@@ -126,7 +136,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(TRACKS)
 
 # Place the SRAM columns
-# Backs of neighbouring pairs touch, so no row sliver without taps is left
+# Backs of neighbouring columns touch, so no row sliver without taps is left
 # between them.
 set x [expr {$margin + $loader_width}]
 set channels {}
@@ -143,7 +153,7 @@ foreach column $columns width $column_widths {
         set y [expr {$y + double([$master getHeight]) / $dbu + $macro_gap}]
     }
     set x [expr {$x + $width}]
-    if {$index % 2 == 0} {
+    if {$index % 2 == 1 && $index < [llength $columns] - 1} {
         lappend channels [list $x [expr {$x + $channel_width}]]
         set x [expr {$x + $channel_width}]
     }
@@ -193,7 +203,7 @@ puts [format "floorplan: clk at x = %.1f um" $clock_x]
 
 # Insert the taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+    -halo_width_x $halo -halo_width_y $halo -row_min_width 4
 
 # Route signals on M2 to M6
 set_routing_layers -signal M2-M6 -clock M4-M6

@@ -52,7 +52,11 @@ $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).md5
 endef
 
 # Floorplan
-$(eval $(call engine_stage,1_floorplan,$(ENGINE_FLOW)/floorplan.tcl,$(brotli_engine_SYNTH_OUT)/netlist.v flow/common/scan.tcl,NETLIST=$(brotli_engine_SYNTH_OUT)/netlist.v $(ENGINE_SRAM_PATHS) SCAN_SKIP="$(ENGINE_SCAN_SKIP)"))
+# BAND_DEPTH is the depth of the logic band beside the SRAM row, and
+# CHANNEL_SHARE the width of a pin channel over that of an end strip.
+ENGINE_BAND_DEPTH ?= 26.0
+ENGINE_CHANNEL_SHARE ?= 1.5
+$(eval $(call engine_stage,1_floorplan,$(ENGINE_FLOW)/floorplan.tcl,$(brotli_engine_SYNTH_OUT)/netlist.v flow/common/scan.tcl,NETLIST=$(brotli_engine_SYNTH_OUT)/netlist.v $(ENGINE_SRAM_PATHS) SCAN_SKIP="$(ENGINE_SCAN_SKIP)" BAND_DEPTH=$(ENGINE_BAND_DEPTH) CHANNEL_SHARE=$(ENGINE_CHANNEL_SHARE)))
 
 brotli_engine-floorplan: $(ENGINE_BUILD)/1_floorplan.odb
 .PHONY: brotli_engine-floorplan
