@@ -85,6 +85,48 @@ foreach bterm [unbuffered_ports] {
 }
 puts "eco: buffered [llength $repaired_ports] ports: [join $repaired_ports {, }]"
 
+# Move the loads near the slew limit onto a buffer of their own
+# Placement repairs slew on estimated wires only, and on the extracted wires
+# of run 103 sign-off found nine pins up to 20% over the 320 ps limit: one
+# long net and test_mode's branch to eight bank clock gates. A general
+# repair here buffered hundreds of long wires and lost 43 ps of setup in
+# the reroute, so only loads above 90% of the limit are split off, onto a
+# buffer placed at their centre. test_mode and scan_en lose their case
+# analysis for the count, since sign-off times their slew too.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
+set near_limit {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > 288.0} {
+            dict lappend near_limit [$net getName] [list $pin $iterm]
+        }
+    }
+}
+set split 0
+dict for {net_name loads} $near_limit {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        lassign [[lindex $load 1] getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x / [llength $loads])}]] [ord::dbu_to_microns [expr {round($y / [llength $loads])}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $loads {lindex $load 0}] -location $location \
+        -buffer_name slew_buffer_$split -net_name slew_net_$split
+    puts [format "eco: %d loads of %s moved onto a buffer at (%.1f, %.1f)" [llength $loads] $net_name {*}$location]
+    incr split
+}
+set_case_analysis 0 $test_controls
+puts "eco: $split nets split for slew"
+
 # Keep every port net as it is
 # The nets between the ports and their buffers stay out of the repairs below,
 # so that no repair takes a port buffer out again.
