@@ -57,7 +57,8 @@ help:
 	@echo "make brotli_encoder-equiv     equivalence of the top after the ECO with its RTL"
 	@echo "make scan-shift               scan shift through the chains of both placed netlists"
 	@echo "make handoff                  the engine's GDS, LEF, Liberty, netlist, SPEF and SDC"
-	@echo "make length-codes          length code unit test over every 16-bit value"
+	@echo "make length-codes             length code unit test over every 16-bit value"
+	@echo "make clock-gates              gate bench: every clock gate closed while idle, open with GATE_OPEN"
 	@echo "make signoff                  every level's whole sign-off run and the project's own checks"
 	@echo "make pictures                 copy both placement pictures into doc/images"
 	@echo "THREADS=$(THREADS) BUILD=$(BUILD)"
@@ -101,7 +102,7 @@ signoff-early-brotli_encoder: $(BUILD)/brotli_encoder/3_place.def
 # Continuous integration
 .PHONY: ci
 ci: model-test
-	$(MAKE) length-codes four-state
+	$(MAKE) length-codes four-state clock-gates
 	$(MAKE) signoff-fast-brotli_engine signoff-fast-brotli_encoder
 	$(MAKE) brotli_engine-place brotli_engine-check brotli_engine-route brotli_engine-equiv brotli_engine-views
 	$(MAKE) brotli_encoder-place brotli_encoder-check brotli_encoder-route brotli_encoder-eco brotli_encoder-gds brotli_encoder-equiv
@@ -133,6 +134,18 @@ four-state:
 	done
 	@echo "four-state: every run passed"
 
+# Clock gates, seen by the gate bench
+# The bench counts the edges that each gated clock passes, and every gate
+# must stay closed while its unit idles and pass every edge while GATE_OPEN
+# is set.
+.PHONY: clock-gates
+clock-gates:
+	@mkdir -p $(BUILD)/clock_gates
+	@ls rtl/*.v $(FOUR_STATE_MODELS) tb/brotli_tb_pkg.sv tb/brotli_encoder_tb.sv tb/brotli_gate_tb.sv > $(BUILD)/clock_gates/files.f
+	@echo "clock gates: closed while idle, open with GATE_OPEN"
+	@$(call four_state,$(BUILD)/clock_gates/files.f,brotli_gate_tb,+test=gates +seed=11 +period_ns=0.714,$(BUILD)/clock_gates/run.log)
+	@echo "clock gates: passed"
+
 # Hand-off views
 # The engine's GDS, views, netlist and parasitics, and the top's GDS and
 # netlist with the constraints of both levels.
@@ -156,7 +169,7 @@ handoff: $(BUILD)/brotli_engine/final.gds brotli_engine-views brotli_engine-equi
 # runs/signoff.csv.
 SIGNOFF_RECORD ?=
 .PHONY: signoff
-signoff: handoff scan-shift four-state
+signoff: handoff scan-shift four-state clock-gates
 	signoff run signoff/brotli_engine.toml --out $(BUILD)/signoff/brotli_engine $(SIGNOFF_RECORD)
 	signoff run signoff/brotli_encoder.toml --out $(BUILD)/signoff/brotli_encoder $(SIGNOFF_RECORD)
 	$(MAKE) -j2 flat-timing

@@ -6,11 +6,15 @@ control logic and runs the bench's twelve runs on each.
 Both levels pass its bars; the engine level draws only from the engine's
 modules.
 Every survivor was given a better test where the bench could reach it.
-The last rows of the first table come from
+The rows of the bench with the widest cycles come from
 ``signoff run signoff/brotli_encoder.toml --only mutants`` and the same run of
 ``signoff/brotli_engine.toml``, after the bench changes of run 072.
+The last two rows repeat them once the gates run was added, which leaves the
+twelve sign-off runs as they were.
 At the top the two remaining control survivors are ones that no port can
 observe, and at the engine only the clock-gate survivors remain.
+Those are caught by the clock-gate bench, which sign-off cannot run, as the
+last section describes.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +43,14 @@ observe, and at the engine only the clock-gate survivors remain.
      - 28 of 30
      - 19 of 20
      - 255 s
+   * - Top, bench with the gates run
+     - 28 of 30
+     - 18 of 20
+     - 1,162 s
+   * - Engine, bench with the gates run
+     - 28 of 30
+     - 19 of 20
+     - 216 s
 
 Survivors and what was done
 ---------------------------
@@ -113,8 +125,105 @@ first command's cycle.
        the longest counts, a copy of at least 2,118 and a distance of at least
        2,097,152. Each command fills one cycle with about 282 bits, and the
        mutant changes bit 269 of that cycle in the distance's extra bits
-   * - ``clock_gate.v:10`` test enable stuck at 1, ``brotli_engine.v:54``
-       ``gate_open`` stuck at 1, ``brotli_engine.v:55`` ``cfg_gate_open``
-       inverted (engine level)
-     - Survive by nature: they only hold a clock gate open, which changes
-       power and not function
+   * - ``clock_gate.v:10`` test enable stuck at 1 at the distance table's
+       gate, ``brotli_engine.v:54`` ``gate_open`` stuck at 1,
+       ``brotli_engine.v:55`` ``cfg_gate_open`` inverted (engine level)
+     - Survive in sign-off, because a gate held open or closed changes
+       power and not function. Caught by the clock-gate bench when put by
+       hand into a copy of the RTL
+
+Clock-gate survivors
+--------------------
+
+The engine draw numbers the three clock-gate mutants 19, 25 and 99:
+
+.. code-block:: text
+
+   note: survivor 19 (all): rtl/clock_gate.v:10: insert_copy[0].u_insert_copy.u_clock_gate.test_enable stuck at 1 at pin SE of u_distance.u_clock_gate.u_icg
+   note: survivor 25 (all): rtl/brotli_engine.v:54: gate_open stuck at 1
+   note: survivor 99 (control): rtl/brotli_engine.v:55: cfg_gate_open inverted in 'if (!reset_n) begin', in the logic of gate_open
+
+Mutant 19 holds the distance table's gate open, and mutants 25 and 99 hold
+all 18 SRAM gates of the engine open while ``GATE_OPEN`` is clear.
+Mutant 99 also keeps them closed, outside traffic, while it is set.
+An SRAM whose clock runs with its enable low keeps its contents and its
+read data, so no port can show any of them.
+
+The clock-gate bench holds the top-level bench and reads the gated clock of
+each of the 96 gates (20 in each engine and one in each staging bank)
+through hierarchical references.
+It counts the edges that each gate passes in the windows of the gates run,
+which must show every gate closed while idle with ``GATE_OPEN`` clear,
+opened by traffic through every engine, and passing every edge with
+``GATE_OPEN`` set, idle and under traffic.
+The section Clock gates of Top-level testbench gives the rules.
+Each mutant was put by hand into a copy of the RTL (the distance wrapper's
+test enable tied to 1, ``gate_open`` loaded with 1, and ``gate_open``
+loaded with ``!cfg_gate_open``) and run through the gates run
+(``+test=gates +seed=11``) in Verilator and in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Gates run, Verilator
+     - Gates run, simulator
+     - Sign-off mutant check
+   * - As frozen
+     - ``BENCH PASS`` after 3,804 cycles
+     - ``BENCH PASS`` after 3,482 cycles
+     - 28 of 30, 19 of 20
+   * - Mutant 19
+     - 3 failures, 4 of 96 gates in each idle window
+     - 3 failures, the same
+     - Survives
+   * - Mutant 25
+     - 3 failures, 72 of 96 gates in each idle window
+     - 3 failures, the same
+     - Survives
+   * - Mutant 99
+     - 5 failures, 72 of 96 gates in each window but the one of traffic
+       with ``GATE_OPEN`` clear
+     - 5 failures, the same
+     - Survives
+
+The first failures of mutants 19 and 25, and the first failure of mutant 99
+with ``GATE_OPEN`` set, read in Verilator:
+
+.. code-block:: text
+
+   BENCH FAIL [      63.4 ns] gates: 4 of 96 clock gates wrong over 65 cycles, expected closed; u_engine0 distance table passed 65; u_engine1 distance table passed 65; u_engine2 distance table passed 65; u_engine3 distance table passed 65
+   BENCH FAIL [      63.4 ns] gates: 72 of 96 clock gates wrong over 65 cycles, expected closed; u_engine0 literal-code table 0 passed 65; ...
+   BENCH FAIL [    1330.0 ns] gates: 72 of 96 clock gates wrong over 65 cycles, expected held open; u_engine0 literal-code table 0 passed 0; ...
+
+Mutant 99 fails the closed windows as mutant 25 does.
+Without the gate bench as its top, the gates run fails with
+``0 of 6 clock-gate windows were judged``.
+
+Sign-off still counts the three as survivors, and the engine's scores stay
+at 28 of 30 and 19 of 20.
+Its bench rules let no bench reach inside the design, and a trial
+hierarchical reference in the top-level bench fails its design check:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/brotli_encoder_tb.sv:129 dut.u_engine0
+
+Its mutant check also simulates each mutant on a flattened netlist of the
+engine, where the gate bench's names do not resolve, so the gate bench
+cannot serve as an extra bench either.
+Listed as one in a trial copy of the engine's configuration, it stops the
+mutant check:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 49 s
+           error run: the bench does not build: %Error: tb/brotli_gate_tb.sv:23:53: Can't find definition of 'lane' in dotted scope/variable: 'bench.dut.u_engine0.lane'
+
+Two things stay unchecked.
+No make target or CI step runs the gate bench yet, so it runs only by the
+commands in Top-level testbench, section Running.
+``GATE_OPEN`` does not reach the switch-code gate of the table loader or
+the row gate of the packer, although the register table of Interface
+(section Registers) says that it holds every gate open, so the gate bench
+judges those two gates only while ``GATE_OPEN`` is clear.

@@ -134,6 +134,11 @@ module brotli_encoder_tb;
   longint watchdog_limit = 60000;
   bit powered_up = 1'b0;
 
+  // Clock-gate windows, judged by the gate bench
+  gate_window_t gate_window = WINDOW_NONE;
+  int gate_windows_opened = 0;
+  int gate_windows_checked = 0;
+
   // Traffic knobs
   int ingress_gap_percent = 0;
   int egress_ready_percent = 100;
@@ -1577,6 +1582,79 @@ module brotli_encoder_tb;
     $display("FIGURE virus_to_ns %0d", longint'($ceil(first_egress_time)));
   endtask
 
+  // Clock gates while idle, while busy and with GATE_OPEN
+  localparam int GATE_IDLE_CYCLES = 64;
+  localparam int GATE_SETTLE_CYCLES = 16;
+
+  task automatic open_gate_window(gate_window_t kind);
+    @(posedge clk);
+    gate_window = kind;
+    gate_windows_opened++;
+  endtask
+
+  task automatic close_gate_window();
+    @(posedge clk);
+    gate_window = WINDOW_NONE;
+  endtask
+
+  task automatic idle_gate_window(gate_window_t kind);
+    open_gate_window(kind);
+    repeat (GATE_IDLE_CYCLES) @(posedge clk);
+    close_gate_window();
+  endtask
+
+  // Send one meta-block to each engine and wait until the last one has left
+  task automatic gate_traffic();
+    bit sent;
+    for (int i = 0; i < ENGINES; i++) begin
+      meta_block_stimulus stimulus;
+      stimulus = random_meta_block(i == ENGINES - 1);
+      send_stimulus(stimulus, sent);
+    end
+    wait_for_drain(20000);
+  endtask
+
+  task automatic test_gates();
+    egress_ready_percent = 80;
+    ingress_gap_percent = 5;
+
+    // Stay idle after reset
+    note("idle after reset with GATE_OPEN clear");
+    idle_gate_window(WINDOW_CLOSED);
+
+    // Open every gate with traffic, then let them close
+    note("traffic through every engine with GATE_OPEN clear");
+    open_gate_window(WINDOW_ACTIVE);
+    gate_traffic();
+    close_gate_window();
+    note("idle after traffic with GATE_OPEN clear");
+    idle_gate_window(WINDOW_CLOSED);
+
+    // Hold the gates open, idle and under traffic
+    write_register(CONTROL, 32'h1);
+    repeat (GATE_SETTLE_CYCLES) @(posedge clk);
+    note("idle with GATE_OPEN set");
+    idle_gate_window(WINDOW_OPEN);
+    note("traffic through every engine with GATE_OPEN set");
+    open_gate_window(WINDOW_OPEN);
+    gate_traffic();
+    close_gate_window();
+
+    // Clear GATE_OPEN and stay idle
+    write_register(CONTROL, 32'h0);
+    repeat (GATE_SETTLE_CYCLES) @(posedge clk);
+    note("idle after GATE_OPEN was cleared");
+    idle_gate_window(WINDOW_CLOSED);
+    check_registers_after_traffic();
+
+    // Fail when nothing judged the windows, as when this bench runs without the gate bench
+    repeat (2) @(posedge clk);
+    if (gate_windows_checked != gate_windows_opened) begin
+      fail($sformatf("%0d of %0d clock-gate windows were judged; the gates run needs the gate bench as its top",
+                     gate_windows_checked, gate_windows_opened));
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -1607,6 +1685,7 @@ module brotli_encoder_tb;
       "bist_fault": test_bist(1'b1);
       "workload": test_workload();
       "virus": test_virus();
+      "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -32,6 +32,14 @@ package brotli_tb_pkg;
 
   localparam string CATEGORY_NAMES[3] = '{"literal", "command", "distance"};
 
+  // Clock-gate windows of the gates run
+  typedef enum int {
+    WINDOW_NONE,
+    WINDOW_CLOSED,
+    WINDOW_ACTIVE,
+    WINDOW_OPEN
+  } gate_window_t;
+
   // UTF8 context classes of RFC 7932, section 7.1, for bytes below 0x80
   localparam int UTF8_LAST[128] = '{
      0,  0,  0,  0,  0,  0,  0,  0,  0,  4,  4,  0,  0,  4,  0,  0,
