@@ -100,6 +100,65 @@ with that (0.680% against 0.80%).
 This is listed as open against the plan's rule that their pins escape in
 the channels.
 
+The top around the new engine (run 103)
+---------------------------------------
+
+The top's floorplan script derives its outline from the engine's abstract,
+so the new engine gives a die of 417.258 x 542.430 um (1.300:1, 226,330 um2
+against the goal of 235,000 um2), with an east strip of 113.7 um.
+Placement, the clock tree, routing and the ECO ran unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Router violations
+   * - Placement
+     - +23.9
+     - +23.2
+     -
+   * - Clock tree
+     - +7.5
+     - +1.3
+     -
+   * - Routing
+     - +21.7
+     - +14.9
+     - 0
+   * - ECO
+     - +21.6
+     - +18.7
+     - 0
+
+Sign-off on run 103 (``--only parasitics,slack,electrical,clocks`` and
+``--only power,ir``) passed slack (setup +15.2 ps, hold +17.6 ps), clocks
+and IR (1.137% VDD, 1.229% VSS against 1.60%, but with the engines counted
+at no power, since the engine's run beside it was partial), and failed
+electrical:
+
+.. code-block:: text
+
+   slew/func/SS 9 pins over; worst rebuffer1162/A 0.3837 ns (at most 0.32),
+     staging[5].u_bank.u_sram.u_clock_gate.u_icg/SE 0.36 ns (at most 0.32)
+
+The flat clock check on the same outputs passed with 456.4 ps of insertion
+on ``clk`` and a skew of 115.0 ps against 120 ps.
+
+Slew repair at the top
+----------------------
+
+Two ways of repairing the slew were tried and given up.
+``repair_design`` with 10% margins in the ECO, on extracted wires, found 13
+slew violations and 355 long wires, inserted 563 buffers, and left setup at
+-21.3 ps after the reroute (run 105).
+The same call in the routing stage, on global routes, found 12,892 long
+wires and inserted 29,074 buffers, and the stage failed (run 106).
+The ECO now moves only the loads above 90% of the limit onto a buffer at
+their centre: in run 107 that was the nine loads of one net, and the ECO
+still ends at +21.6 ps setup and +18.7 ps hold with no router violation.
+
 Check of the floorplan
 ----------------------
 

@@ -51,3 +51,10 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 098,brotli_encoder,39995,signoff-partial,n/a,n/a,n/a,n/a,0,0,458.3 x 596.4,n/a,n/a,n/a,n/a,093_clean_make_signoff.rst
 099,brotli_engine,42575,signoff,36.6,0.0,3.2,n/a,0,0,317.1 x 134.5,53.2,52792,7805.1,4.4,099_clean_signoff_pass.rst
 100,brotli_encoder,39995,signoff,9.7,0.0,10.7,n/a,0,0,458.3 x 596.4,76.0,79792,10361.1,16.1,099_clean_signoff_pass.rst
+101,brotli_engine,42575,place,18.6,0.0,24.7,14419,n/a,n/a,279.4 x 120.4,65.8,47705,7367.6,6.2,101_engine_floorplan_62.rst
+102,brotli_engine,42575,route,23.3,0.0,9.5,1709,0,0,279.4 x 120.4,66.3,53562,7929.3,5.3,101_engine_floorplan_62.rst
+103,brotli_encoder,39995,eco,21.6,0.0,18.7,n/a,0,0,415.1 x 540.3,76.2,76360,10012.3,13.5,101_engine_floorplan_62.rst
+104,brotli_engine,42575,route,37.5,0.0,10.1,1215,0,0,279.4 x 120.4,n/a,53139,7861.2,5.3,101_engine_floorplan_62.rst
+105,brotli_encoder,39995,eco,-21.3,n/a,15.6,n/a,0,0,415.1 x 540.3,n/a,n/a,n/a,n/a,101_engine_floorplan_62.rst
+106,brotli_encoder,39995,route-failed,n/a,n/a,n/a,n/a,n/a,n/a,415.1 x 540.3,n/a,n/a,n/a,n/a,101_engine_floorplan_62.rst
+107,brotli_encoder,39995,eco,21.6,0.0,18.7,n/a,0,0,415.1 x 540.3,76.2,n/a,n/a,n/a,101_engine_floorplan_62.rst
