@@ -154,6 +154,41 @@ $(brotli_encoder_EQUIV_NETLIST): $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/netlist.tcl
 
 $(eval $(call equivalence_rule,brotli_encoder))
 
+# Views for the chip
+# As the engine's, each corner has a session of its own with only its own
+# Liberty loaded, the engines' views of that corner among it, and the SDC
+# without its set_driving_cell lines. The wires come from the sign-off
+# extraction of the top, whose one set of ASAP7 rules serves every corner.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_SOURCE ?= $(TOP_BUILD)/6_eco.odb
+TOP_VIEW_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+TOP_VIEW_CORNERS := SS FF TT
+TOP_VIEW_SDC := $(TOP_BUILD)/views.sdc
+
+$(TOP_VIEW_SDC): $(TOP_CONSTRAINTS)/func.sdc
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $@
+
+$(TOP_VIEW_SPEF):
+	@echo "views: $@ is missing; run the top's sign-off first (signoff run signoff/$(TOP).toml --only ir)"
+	@exit 1
+
+# View rule
+# $(call top_view,CORNER) writes the timing view of one corner, and the
+# abstract with the slow one.
+define top_view
+$(TOP_VIEWS)/$(TOP)_$(1).lib $(if $(filter SS,$(1)),$(TOP_VIEWS)/$(TOP).lef) &: $(TOP_VIEW_SOURCE) $(TOP_VIEW_SPEF) $(TOP_FLOW)/views.tcl $(TOP_VIEW_SDC) $(TOP_ENGINE_VIEWS)/brotli_engine_$(1).lib
+	@echo "views: $(TOP) $(1)"
+	@$(TOP_LAYOUT_ENV) INPUT_DB=$(TOP_VIEW_SOURCE) SPEF=$(TOP_VIEW_SPEF) VIEWS=$(TOP_VIEWS) CORNER=$(1) SDC=$(TOP_VIEW_SDC) \
+	LIBERTY="$(foreach vt,$(TOP_VT),$(call cell_liberty,$(1),$(vt))) $(call macro_liberty,fakeram_256x128) $(TOP_ENGINE_VIEWS)/brotli_engine_$(1).lib" \
+	$$(call run_layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/views_$(1).log) \
+	  || { tail -20 $(TOP_BUILD)/views_$(1).log; exit 1; }
+endef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+
+$(TOP)-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+.PHONY: $(TOP)-views
+
 # Pictures for the documents
 .PHONY: pictures
 pictures: $(TOP_BUILD)/reports/3_place.png $(ENGINE_BUILD)/reports/3_place.png
