@@ -37,11 +37,13 @@ foreach name {VDD VSS} {
 
 # Put feed points on the straps under each pad
 set sources [dict create VDD {} VSS {}]
+set bumps {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         set x [expr {$x0 + $column * $pitch}]
         set y [expr {$y0 + $row * $pitch}]
+        lappend bumps [format "%s,%.3f,%.3f,%.1f" $net $x $y $pad]
         set under 0
         foreach strap [dict get $straps $net] {
             lassign $strap strap_x bottom top
@@ -72,3 +74,12 @@ foreach net {VDD VSS} {
 }
 close $out
 puts "bumps: wrote $::env(OUTPUT)"
+
+# Write the bump list for the chip
+if {[info exists ::env(BUMP_LIST)]} {
+    set out [open $::env(BUMP_LIST) w]
+    puts $out "net,x_um,y_um,pad_um"
+    puts $out [join $bumps \n]
+    close $out
+    puts "bumps: wrote [llength $bumps] bumps to $::env(BUMP_LIST)"
+}
