@@ -385,7 +385,9 @@ if {!$::top_spef_missing && $missing + $partial > $unannotated_limit} {
 # Read the top's constraints
 # The SDC places its port budgets at the mean clock arrival of the built
 # tree, which the procedures it sources measure only when told the tree exists.
-set ::clock_tree_built 1
+# FLAT_BUDGETS_AT_PORT=1 counts them from the clock edge at the ports instead,
+# as a chip does when it times the top by its timing view.
+set ::clock_tree_built [expr {!([info exists ::env(FLAT_BUDGETS_AT_PORT)] && $::env(FLAT_BUDGETS_AT_PORT) eq "1")}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

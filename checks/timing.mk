@@ -113,3 +113,59 @@ SLVT_LIMIT_PCT ?= 35
 slvt-share:
 	python3 checks/slvt_share.py --top $(FLAT_TOP_NETLIST) --engine $(FLAT_ENGINE_NETLIST) \
 	  --limit $(SLVT_LIMIT_PCT) --report $(CHECKS_BUILD)/slvt_share.txt
+
+# Top timing view against flat timing
+# For each corner, the flat session times both netlists, and a second session
+# times the top's view in a wrapper, both with the functional SDC and the port
+# budgets counted from the clock edge at the ports. Each port's worst setup
+# and hold slack from the view may lie at most LIBERTY_OPTIMISM_PS above the
+# flat one and LIBERTY_PESSIMISM_PS below it, since an optimistic view hides
+# a miss at the chip and a pessimistic one only costs margin. Both sessions
+# read the sign-off extraction of SS, whose one set of ASAP7 rules serves
+# every corner, as the views do.
+LIBERTY_VIEWS ?= $(TOP_VIEWS)
+LIBERTY_CORNERS ?= SS FF TT
+LIBERTY_OPTIMISM_PS ?= 5
+LIBERTY_PESSIMISM_PS ?= 10
+LIBERTY_SPEF_CORNER ?= SS
+
+# Ports left out of the comparison
+# The SDC bounds these asynchronous inputs by set_max_delay with
+# -ignore_clock_latency, which no timing view can carry: the view's setup arc
+# holds the engines' and the top's clock insertion, so its slack comes out
+# higher by that insertion. The chip constrains them as asynchronous inputs.
+LIBERTY_UNCOMPARED ?= rst_n axil_rst_n mbist_en
+LIBERTY_SESSIONS := $(foreach c,$(LIBERTY_CORNERS),liberty-flat-$(c))
+
+# $(call liberty_session,CORNER,SIDE,THREADS) runs one side of the check.
+liberty_session = FLAT_MODE=func FLAT_CORNER=$(1) FLAT_REPORTS=$(CHECKS_BUILD)/liberty/$(1) FLAT_SDC=$(FLAT_SDC_func) \
+	FLAT_LIBERTY="$(call flat_liberty,$(1))" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(LIBERTY_SPEF_CORNER).spef \
+	FLAT_ENGINE_SPEF=$(FLAT_ENGINE_OUT)/parasitics/$(LIBERTY_SPEF_CORNER).spef \
+	LIBERTY_VIEW=$(LIBERTY_VIEWS)/brotli_encoder_$(1).lib LIBERTY_OPTIMISM_PS=$(LIBERTY_OPTIMISM_PS) \
+	LIBERTY_PESSIMISM_PS=$(LIBERTY_PESSIMISM_PS) LIBERTY_UNCOMPARED="$(LIBERTY_UNCOMPARED)" LIBERTY_SIDE=$(2) \
+	sta -no_init -no_splash -threads $(3) -exit checks/liberty_flat.tcl > $(CHECKS_BUILD)/liberty/$(1)/$(2).log 2>&1
+
+.PHONY: liberty-flat $(LIBERTY_SESSIONS)
+$(LIBERTY_SESSIONS): liberty-flat-%: $(LIBERTY_VIEWS)/brotli_encoder_%.lib $(foreach c,$(LIBERTY_CORNERS),$(call flat_liberty,$(c)))
+	@mkdir -p $(CHECKS_BUILD)/liberty/$*
+	@rm -f $(CHECKS_BUILD)/liberty/$*/status $(CHECKS_BUILD)/liberty/$*/flat_ports.tsv
+	@echo "liberty: $* flat session, log in $(CHECKS_BUILD)/liberty/$*/flat.log"
+	@status=0; \
+	$(call liberty_session,$*,flat,$(FLAT_THREADS)) || status=$$?; \
+	grep '^\(flat\|liberty\):' $(CHECKS_BUILD)/liberty/$*/flat.log | tail -n 3; \
+	if [ $$status = 0 ]; then \
+	  echo "liberty: $* view session, log in $(CHECKS_BUILD)/liberty/$*/view.log"; \
+	  $(call liberty_session,$*,view,1) || status=$$?; \
+	  grep '^liberty:' $(CHECKS_BUILD)/liberty/$*/view.log; \
+	fi; \
+	echo $$status > $(CHECKS_BUILD)/liberty/$*/status; \
+	exit $$status
+
+liberty-flat: $(LIBERTY_SESSIONS)
+	@failed=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  if [ "$$(cat $(CHECKS_BUILD)/liberty/$$corner/status 2>/dev/null)" != 0 ]; then echo "liberty-flat: $$corner FAIL"; failed=1; fi; \
+	done; \
+	if [ $$failed != 0 ]; then echo "liberty-flat: FAIL"; exit 1; fi; \
+	echo "liberty-flat: PASS"
