@@ -56,7 +56,8 @@ help:
 	@echo "make brotli_encoder-eco       timing ECO on the routed top"
 	@echo "make brotli_encoder-equiv     equivalence of the top after the ECO with its RTL"
 	@echo "make scan-shift               scan shift through the chains of both placed netlists"
-	@echo "make handoff                  the engine's GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make brotli_encoder-views     top abstract and timing views for the chip"
+	@echo "make handoff                  both levels' GDS, LEF, Liberty, netlist, SPEF, SDC and drop maps, with a manifest"
 	@echo "make length-codes             length code unit test over every 16-bit value"
 	@echo "make clock-gates              gate bench: every clock gate closed while idle, open with GATE_OPEN"
 	@echo "make signoff                  every level's whole sign-off run and the project's own checks"
@@ -147,31 +148,111 @@ clock-gates:
 	@echo "clock gates: passed"
 
 # Hand-off views
-# The engine's GDS, views, netlist and parasitics, and the top's GDS and
-# netlist with the constraints of both levels.
+# Each level's GDS, abstract, timing views at SS, FF and TT, final netlist,
+# sign-off SPEF, the SDC of each mode and the virus drop maps, with a
+# manifest that names the sign-off run and the commit behind each file. The
+# netlists, SPEF and maps come from each level's sign-off output, so the
+# sign-off runs (at least their ir check) come first.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_ENGINE_SIGNOFF ?= $(BUILD)/signoff/brotli_engine
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/brotli_encoder
+HANDOFF_IR_SCALES := 1 1.25
+
+# Ports whose arcs pass an SRAM
+# Each level's sign-off netlist is traced with the constraints of its views.
+# The top counts the engine pins that the engine's own list names.
+$(ENGINE_VIEWS)/brotli_engine_sram_ports.txt: $(HANDOFF_ENGINE_SIGNOFF)/layout/final.v $(ENGINE_VIEW_SDC) flow/common/sram_ports.tcl
+	@echo "sram ports: $@"
+	@mkdir -p $(@D)
+	@LIBERTY="$(ENGINE_LAYOUT_LIBERTY)" NETLIST=$< TOP=brotli_engine SDC=$(ENGINE_VIEW_SDC) OUTPUT=$@ \
+	sta -no_init -no_splash -threads 1 -exit flow/common/sram_ports.tcl > $(ENGINE_BUILD)/sram_ports.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/sram_ports.log; exit 1; }
+	@grep '^sram ports:' $(ENGINE_BUILD)/sram_ports.log
+
+$(TOP_VIEWS)/brotli_encoder_sram_ports.txt: $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(TOP_VIEW_SDC) $(ENGINE_VIEWS)/brotli_engine_sram_ports.txt flow/common/sram_ports.tcl
+	@echo "sram ports: $@"
+	@mkdir -p $(@D)
+	@LIBERTY="$(TOP_LAYOUT_LIBERTY)" NETLIST=$< TOP=brotli_encoder SDC=$(TOP_VIEW_SDC) OUTPUT=$@ \
+	BLOCK_ESTIMATES=brotli_engine=$(ENGINE_VIEWS)/brotli_engine_sram_ports.txt \
+	sta -no_init -no_splash -threads 1 -exit flow/common/sram_ports.tcl > $(TOP_BUILD)/sram_ports.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/sram_ports.log; exit 1; }
+	@grep '^sram ports:' $(TOP_BUILD)/sram_ports.log
+
+# Bump list for the chip
+# The feed points written beside it must equal those that sign-off read.
+$(TOP_BUILD)/bumps.csv: $(TOP_VIEW_SOURCE) $(TOP_FLOW)/bump_sources.tcl signoff/brotli_encoder.bumps.toml
+	@echo "bumps: $@"
+	@INPUT_DB=$< OUTPUT=$(TOP_BUILD)/bumps.toml BUMP_LIST=$@ \
+	$(call run_layout,$(TOP_FLOW)/bump_sources.tcl,$(TOP_BUILD)/bump_list.log) \
+	  || { tail -20 $(TOP_BUILD)/bump_list.log; exit 1; }
+	@cmp -s $(TOP_BUILD)/bumps.toml signoff/brotli_encoder.bumps.toml \
+	  || { echo "bumps: the grid of $< differs from signoff/brotli_encoder.bumps.toml"; rm -f $@; exit 1; }
+
+# Copy one file
+# $(call handoff_file,SOURCE,NAME,LEVEL,KIND,STEP) copies SOURCE to NAME in
+# the hand-off folder and records where it came from.
+handoff_file = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\t%s\t%s\n' "$(2)" "$(3)" "$(4)" "$(1)" "$(5)" >> $(HANDOFF)/origins.tsv
+
+HANDOFF_INPUTS := $(ENGINE_BUILD)/final.gds brotli_engine-views $(ENGINE_VIEWS)/brotli_engine_sram_ports.txt \
+	$(TOP_BUILD)/final.gds brotli_encoder-views $(TOP_VIEWS)/brotli_encoder_sram_ports.txt $(TOP_BUILD)/bumps.csv
+HANDOFF_SIGNOFF_FILES := $(foreach out,$(HANDOFF_ENGINE_SIGNOFF) $(HANDOFF_TOP_SIGNOFF), \
+	$(out)/report.json $(out)/layout/final.v $(out)/parasitics/SS.spef $(out)/ir/VDD.voltage.csv $(out)/ir/VSS.voltage.csv)
+
 .PHONY: handoff
-handoff: $(BUILD)/brotli_engine/final.gds brotli_engine-views brotli_engine-equiv $(BUILD)/brotli_encoder/final.gds brotli_encoder-equiv
+handoff: $(HANDOFF_INPUTS) brotli_engine-equiv brotli_encoder-equiv
+	@for file in $(HANDOFF_SIGNOFF_FILES); do \
+	  test -f $$file || { echo "handoff: $$file is missing; run each level's sign-off, at least --only ir, first"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/brotli_engine $(HANDOFF)/brotli_encoder
-	cp $(BUILD)/brotli_engine/final.gds $(HANDOFF)/brotli_engine/brotli_engine.gds
-	cp $(BUILD)/brotli_engine/views/brotli_engine.lef $(BUILD)/brotli_engine/views/brotli_engine_*.lib $(HANDOFF)/brotli_engine/
-	cp $(BUILD)/brotli_engine/5_route.v $(HANDOFF)/brotli_engine/brotli_engine.v
-	cp $(BUILD)/brotli_engine/5_route.spef $(HANDOFF)/brotli_engine/brotli_engine.spef
-	cp constraints/brotli_engine/*.sdc $(HANDOFF)/brotli_engine/
-	cp $(BUILD)/brotli_encoder/final.gds $(HANDOFF)/brotli_encoder/brotli_encoder.gds
-	cp $(BUILD)/brotli_encoder/6_eco.v $(HANDOFF)/brotli_encoder/brotli_encoder.v
-	cp constraints/brotli_encoder/*.sdc $(HANDOFF)/brotli_encoder/
-	@echo "handoff: views in $(HANDOFF)"
+	@echo "handoff: engine"
+	@$(call handoff_file,$(ENGINE_BUILD)/final.gds,brotli_engine/brotli_engine.gds,brotli_engine,gds,GDS merge of the routed engine; the SRAMs are empty cells since the kit has no layout for them)
+	@$(call handoff_file,$(ENGINE_VIEWS)/brotli_engine.lef,brotli_engine/brotli_engine.lef,brotli_engine,lef,engine views at SS with the supply pins in 5.4 um pieces)
+	@$(foreach corner,$(ENGINE_VIEW_CORNERS),$(call handoff_file,$(ENGINE_VIEWS)/brotli_engine_$(corner).lib,brotli_engine/brotli_engine_$(corner).lib,brotli_engine,liberty,engine views at $(corner) on the flow's extraction; the view that the top's sign-off read) && ) true
+	@$(call handoff_file,$(ENGINE_VIEWS)/brotli_engine_sram_ports.txt,brotli_engine/brotli_engine_sram_ports.txt,brotli_engine,sram_ports,ports traced to the SRAM data pins)
+	@$(call handoff_file,$(HANDOFF_ENGINE_SIGNOFF)/layout/final.v,brotli_engine/brotli_engine.v,brotli_engine,netlist,sign-off export of build/brotli_engine/5_route.def)
+	@$(call handoff_file,$(HANDOFF_ENGINE_SIGNOFF)/parasitics/SS.spef,brotli_engine/brotli_engine.spef,brotli_engine,spef,sign-off extraction with the one set of ASAP7 rules; serves SS and FF and TT)
+	@$(foreach mode,func mbist shift,$(call handoff_file,$(ENGINE_CONSTRAINTS)/$(mode).sdc,brotli_engine/brotli_engine_$(mode).sdc,brotli_engine,sdc,constraints of the $(mode) mode; sources the sign-off command's sdc.tcl for at_mean_arrival) && ) true
+	@echo "handoff: top"
+	@$(call handoff_file,$(TOP_BUILD)/final.gds,brotli_encoder/brotli_encoder.gds,brotli_encoder,gds,GDS merge of the top after the ECO with the engine's GDS; the SRAMs are empty cells since the kit has no layout for them)
+	@$(call handoff_file,$(TOP_VIEWS)/brotli_encoder.lef,brotli_encoder/brotli_encoder.lef,brotli_encoder,lef,top views at SS; VDD and VSS pins are the M9 straps)
+	@$(foreach corner,$(TOP_VIEW_CORNERS),$(call handoff_file,$(TOP_VIEWS)/brotli_encoder_$(corner).lib,brotli_encoder/brotli_encoder_$(corner).lib,brotli_encoder,liberty,top views at $(corner) on the sign-off extraction with the engines' $(corner) views) && ) true
+	@$(call handoff_file,$(TOP_VIEWS)/brotli_encoder_sram_ports.txt,brotli_encoder/brotli_encoder_sram_ports.txt,brotli_encoder,sram_ports,ports traced to the SRAM data pins and the engines' listed pins)
+	@$(call handoff_file,$(TOP_BUILD)/bumps.csv,brotli_encoder/brotli_encoder_bumps.csv,brotli_encoder,bumps,bump centres of the 50 um array; equal to the feed points that sign-off read)
+	@$(call handoff_file,$(HANDOFF_TOP_SIGNOFF)/layout/final.v,brotli_encoder/brotli_encoder.v,brotli_encoder,netlist,sign-off export of build/brotli_encoder/6_eco.def)
+	@$(call handoff_file,$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef,brotli_encoder/brotli_encoder.spef,brotli_encoder,spef,sign-off extraction with the one set of ASAP7 rules; serves SS and FF and TT)
+	@$(foreach mode,func mbist shift,$(call handoff_file,$(TOP_CONSTRAINTS)/$(mode).sdc,brotli_encoder/brotli_encoder_$(mode).sdc,brotli_encoder,sdc,constraints of the $(mode) mode; sources the sign-off command's sdc.tcl for at_mean_arrival) && ) true
+	@echo "handoff: drop maps"
+	@python3 -c "import matplotlib" 2>/dev/null || python3 -m pip install --quiet --disable-pip-version-check matplotlib
+	@python3 checks/ir_maps.py --out $(HANDOFF)/brotli_engine $(foreach scale,$(HANDOFF_IR_SCALES),--scale $(scale)) \
+	  --level engine=$(HANDOFF_ENGINE_SIGNOFF):$(IR_ENGINE_LIMIT) --points $(HANDOFF)/brotli_engine/ir_engine_points.tsv
+	@python3 checks/ir_maps.py --out $(HANDOFF)/brotli_encoder $(foreach scale,$(HANDOFF_IR_SCALES),--scale $(scale)) \
+	  --level top=$(HANDOFF_TOP_SIGNOFF):$(IR_TOP_LIMIT) --points $(HANDOFF)/brotli_encoder/ir_top_points.tsv
+	@for level in engine:brotli_engine:$(HANDOFF_ENGINE_SIGNOFF) top:brotli_encoder:$(HANDOFF_TOP_SIGNOFF); do \
+	  IFS=: read label name folder <<< "$$level"; \
+	  for map in $(HANDOFF)/$$name/ir_$${label}_*.png; do \
+	    printf '%s\t%s\t%s\t%s\t%s\n' "$${map#$(HANDOFF)/}" $$name ir_map $$folder/ir "drop map from the sign-off voltages, scaled linearly with power" >> $(HANDOFF)/origins.tsv; \
+	  done; \
+	  printf '%s\t%s\t%s\t%s\t%s\n' "$$name/ir_$${label}_points.tsv" $$name ir_points $$folder/ir "worst points and the drop where each engine copy is fed if the level holds any, at 1 and 1.25 times the virus power" >> $(HANDOFF)/origins.tsv; \
+	done
+	@python3 flow/common/handoff_manifest.py --handoff $(HANDOFF) \
+	  --signoff brotli_engine=$(HANDOFF_ENGINE_SIGNOFF) --signoff brotli_encoder=$(HANDOFF_TOP_SIGNOFF) \
+	  --database brotli_engine=$(ENGINE_BUILD)/5_route.def --database brotli_encoder=$(TOP_BUILD)/6_eco.def \
+	  --sram-ports brotli_engine=$(ENGINE_VIEWS)/brotli_engine_sram_ports.txt \
+	  --sram-ports brotli_encoder=$(TOP_VIEWS)/brotli_encoder_sram_ports.txt
+	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.tsv"
 
 # Whole sign-off, outside CI
 # Each level's sign-off run, then the project's own checks on their
-# outputs.  SIGNOFF_RECORD=--record writes the runs' figures into
-# runs/signoff.csv.
+# outputs and the hand-off views built from them.  SIGNOFF_RECORD=--record
+# writes the runs' figures into runs/signoff.csv.
 SIGNOFF_RECORD ?=
 .PHONY: signoff
-signoff: handoff scan-shift four-state clock-gates
+signoff: $(ENGINE_BUILD)/final.gds brotli_engine-views brotli_engine-equiv $(TOP_BUILD)/final.gds brotli_encoder-equiv scan-shift four-state clock-gates
 	signoff run signoff/brotli_engine.toml --out $(BUILD)/signoff/brotli_engine $(SIGNOFF_RECORD)
 	signoff run signoff/brotli_encoder.toml --out $(BUILD)/signoff/brotli_encoder $(SIGNOFF_RECORD)
 	$(MAKE) -j2 flat-timing
 	$(MAKE) flat-clocks slvt-share clock-ir
+	$(MAKE) handoff
+	$(MAKE) -j2 liberty-flat
 
