@@ -152,7 +152,8 @@ clock-gates:
 # sign-off SPEF, the SDC of each mode and the virus drop maps, with a
 # manifest that names the sign-off run and the commit behind each file. The
 # netlists, SPEF and maps come from each level's sign-off output, so the
-# sign-off runs (at least their ir check) come first.
+# sign-off runs come first: the engine's whole run, whose power the top's drop
+# counts, and then at least the top's ir check.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_ENGINE_SIGNOFF ?= $(BUILD)/signoff/brotli_engine
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/brotli_encoder
@@ -201,7 +202,7 @@ HANDOFF_SIGNOFF_FILES := $(foreach out,$(HANDOFF_ENGINE_SIGNOFF) $(HANDOFF_TOP_S
 .PHONY: handoff
 handoff: $(HANDOFF_INPUTS) brotli_engine-equiv brotli_encoder-equiv
 	@for file in $(HANDOFF_SIGNOFF_FILES); do \
-	  test -f $$file || { echo "handoff: $$file is missing; run each level's sign-off, at least --only ir, first"; exit 1; }; \
+	  test -f $$file || { echo "handoff: $$file is missing; run the engine's whole sign-off and at least the top's ir check first"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/brotli_engine $(HANDOFF)/brotli_encoder
@@ -239,7 +240,8 @@ handoff: $(HANDOFF_INPUTS) brotli_engine-equiv brotli_encoder-equiv
 	  --signoff brotli_engine=$(HANDOFF_ENGINE_SIGNOFF) --signoff brotli_encoder=$(HANDOFF_TOP_SIGNOFF) \
 	  --database brotli_engine=$(ENGINE_BUILD)/5_route.def --database brotli_encoder=$(TOP_BUILD)/6_eco.def \
 	  --sram-ports brotli_engine=$(ENGINE_VIEWS)/brotli_engine_sram_ports.txt \
-	  --sram-ports brotli_encoder=$(TOP_VIEWS)/brotli_encoder_sram_ports.txt
+	  --sram-ports brotli_encoder=$(TOP_VIEWS)/brotli_encoder_sram_ports.txt \
+	  --block-gds brotli_engine=$(ENGINE_BUILD)/final.gds
 	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.tsv"
 
 # Whole sign-off, outside CI

@@ -77,6 +77,8 @@ def main():
                         help="the layout that the level's sign-off run read")
     parser.add_argument("--sram-ports", action="append", metavar="LEVEL=FILE",
                         help="the ports of a level whose timing passes an SRAM")
+    parser.add_argument("--block-gds", action="append", metavar="LEVEL=GDS",
+                        help="a hardened block's GDS, whose run must give the power that its parent's drop counts")
     arguments = parser.parse_args()
 
     handoff = Path(arguments.handoff)
@@ -86,6 +88,21 @@ def main():
                   for level, path in pairs(arguments.sram_ports, "--sram-ports").items()}
     head, changed = commit()
     runs = {level: read_run(level, folder, databases[level]) for level, folder in folders.items()}
+
+    # Refuse a parent's drop without its blocks' power
+    # Sign-off counts a block's power in its parent only from a run of the
+    # block that read the same GDS and measured power. A run of the block's
+    # ir check alone does neither, and the parent then counts the block at
+    # 0 W without a word.
+    for level, gds in pairs(arguments.block_gds, "--block-gds").items():
+        report = json.loads((folders[level] / "report.json").read_text())
+        if report.get("inputs", {}).get(str(gds)) != sha256(gds) or "power_mw" not in report.get("figures", {}):
+            raise RuntimeError(f"the {level} run in {folders[level]} has no power figure for {gds}, "
+                               f"so its parent's drop counts it at 0 W; run its whole sign-off, then the parent's")
+        for parent, folder in folders.items():
+            if parent != level and (folder / "report.json").stat().st_mtime < (folders[level] / "report.json").stat().st_mtime:
+                raise RuntimeError(f"the {parent} run in {folder} is older than the {level} run that its drop should count")
+        print(f"manifest: {level} counts {report['figures']['power_mw']:.4g} mW in its parent's drop")
 
     # Describe each file
     rows = []
