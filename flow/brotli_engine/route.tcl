@@ -62,6 +62,51 @@ write_db $results/5_global_route.odb
 puts "route: detailed route"
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit 1800 -verbose 1
 
+# Take the supply vias off the SRAMs' pin edges
+# A quarter-pitch M5 strap can fall on an SRAM's pin edge, and its vias onto
+# the SRAM's M4 supply pins then stand 32 nm from the signal wires that end
+# on the pins there (M4.S.2, run 109). The router keeps its own spacing to
+# them, so they come out after routing; the other straps over the SRAM still
+# reach the same M4 supply pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+        lappend pin_edges [list $edge [$box yMin] [$box yMax] [expr {[$inst getOrient] eq "MY" ? -1 : 1}]]
+    }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M4"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            foreach pin_edge $pin_edges {
+                lassign $pin_edge edge low high side
+                set inside [expr {$side * ($x - $edge)}]
+                if {$y >= $low && $y <= $high && $inside >= 0 && $inside < 0.2 * $dbu} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "route: $removed supply vias taken off SRAM pin edges"
+
 # Fill the rows
 # Every gap gets a filler so that each n-well runs on to a tap.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
