@@ -1,82 +1,253 @@
 Integration notes
 =================
 
-The block is a hard macro, ``brotli_encoder``, placed twice on the chip.
-It has fixed pins, its own power grid up to M9 and its own bumps, and it is
-delivered as GDS, a LEF abstract, Liberty timing views, a netlist, SPEF and
-the SDC of each mode.
-``make handoff`` builds these views from a clean checkout into
-``build/handoff``.
-At present it builds them for the engine, which is routed; the top's views
-follow once the top is routed.
+The block, ``brotli_encoder``, is a hard macro that the chip places twice.
+It contains four hardened engines (``brotli_engine``) and 16 staging banks,
+with its own power grid up to M9 and its own bumps.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
+
+The top die is 417.258 × 542.430 um (1.300:1, portrait) and the engine die
+281.556 × 122.580 um.
+Pins on the west and east edges are on M4, those on the south edge on M5.
+In R0, from the block's lower left corner, they lie as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 60
+   :widths: 50 12 38
 
-   * - Interface
+   * - Pins
      - Edge
-     - Note
-   * - Ingress, ``clk``, ``rst_n``
+     - Position
+   * - ``s_axis_*`` (ingress)
      - West
-     - Place the match finder against the west edge. The ingress budget
-       leaves it 285 ps of the 714 ps cycle outside the block.
-       ``clk`` and ``rst_n`` are at the middle of the edge
-   * - Egress
+     - y 140.2 to 420.2 um
+   * - ``clk``, ``rst_n``
+     - West
+     - y 280.188 and 278.188 um
+   * - ``m_axis_*`` (egress)
      - East
-     - 320 ps outside the block, to the stream DMA's register
-   * - AXI4-Lite, ``axil_clk``, ``axil_rst_n``, test
+     - y 111.2 to 431.2 um
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
      - South
-     - 700 ps of the 1,428 ps ``axil_clk`` cycle outside the block
+     - x 22.0 to 198.6 um
+   * - ``axil_clk``, ``axil_rst_n``
+     - South
+     - x 208.629 and 210.629 um
+   * - ``s_axil_*``, ``axil_irq``
+     - South
+     - x 218.6 to 407.3 um
 
-The block routes signals on M1 to M7.
-M8 and M9 carry its power straps, and its VDD and VSS bumps alternate on a
-50 um array over the whole outline, so the chip's bump plan must keep that
-array above the block.
+You can place an instance in R0, MX, MY or R180, but not turned by 90
+degrees, because the SRAMs inside cannot be turned on ASAP7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Orientation
+     - Ingress, ``clk``, ``rst_n``
+     - Egress
+     - AXI4-Lite, ``axil_clk``, test
+   * - R0
+     - West
+     - East
+     - South
+   * - MY
+     - East
+     - West
+     - South
+   * - MX
+     - West
+     - East
+     - North
+   * - R180
+     - East
+     - West
+     - North
+
+Both instances can be R0, each with its own match finder against its
+ingress edge, since the ingress budget leaves only 285 ps outside the
+block.
+With one instance in MY, the two egress edges can face a stream DMA between
+them, or the two ingress edges a match finder.
+Under MY and R180 the test pins take the east half of their edge, and under
+MX and R180 ``clk`` lies 262.242 um above the instance's lower edge.
+
+The block uses every metal layer over its whole outline, signals on M1 to
+M7 (the engines on M1 to M6) and its power mesh on M8 and M9.
+Nothing of the chip may cross it, so treat the outline as a blockage on M1
+to M9 and reach the pins from outside.
+
+Bumps
+-----
+
+VDD and VSS bumps alternate on a 50 um array centred on the outline, 9
+columns by 11 rows, 50 VDD and 49 VSS.
+The south-west bump, at (8.629, 21.215) um, is VDD, as is every bump whose
+column and row numbers add to an even number.
+Each bump is a 16 um pad over at least two M9 straps of its net (2 um
+straps, one of each net every 7.5 um).
+Sign-off feeds it at three points 5 um apart along each of these straps,
+348 points on VDD and 294 on VSS (``flow/brotli_encoder/bump_sources.tcl``).
+
+Every bump of the block must land on a chip bump of the same net.
+With odd counts and VDD at the four corners, the array is unchanged by
+mirroring, so every orientation meets the same sites.
+If your array alternates as the block's does, two instances side by side
+stand 500 um apart origin to origin (an 82.742 um gap), or 450 um apart
+with one moved 50 um vertically.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Power at SS, 0.63 V, 100 C
+     - Figure
+     - Run
+   * - Engine, virus window
+     - 99.5 mW
+     - 102
+   * - Top's own cells, virus window (engines not counted)
+     - 94.1 mW
+     - 103
+   * - Block, virus window, signed-off build
+     - 490.9 mW
+     - 099, 100
+   * - Engine, sustained run, earlier engine floorplan
+     - 45.0 mW
+     - 042
+   * - Block, sustained run
+     - not measured
+     -
+
+The signed-off build draws about 0.78 A a rail (0.97 A at 1.25 times the
+virus power), about 16 mA a bump.
+Sign-off holds every feed point at the supply, so the block's drop starts
+at its bumps and uses all of the specification's 3% per rail at 1.25 times
+the virus power.
+Your package and grid above the bumps must not add to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 23 23
+
+   * - Drop, each rail
+     - Limit, virus power
+     - At 1.25 times
+     - Signed-off build (runs 099, 100)
+     - New floorplan
+   * - Top, from the bumps
+     - 1.60%
+     - 2.0%
+     - VDD 1.360%, VSS 1.263%
+     - not measured
+   * - Engine, from the top's M7 landings
+     - 0.80%
+     - 1.0%
+     - VDD 0.695%, VSS 0.665%
+     - VDD 0.680%, VSS 0.653% (run 102)
+   * - Clock cells, both levels added
+     - 1.6%
+     - 2.0%
+     - 1.360%
+     - not measured
+
+The signed-off build was held to an earlier split (top 1.68%, engine
+0.72%).
+The whole sign-off run of the new floorplan, with the four engines' power
+counted, replaces that build's figures.
 
 Clocks
 ------
 
-Drive ``clk`` and ``axil_clk`` from the same source, with ``axil_clk``
-divided by two and its rising edge aligned with a rising edge of ``clk`` at
-the pins.
-The block times the paths between them as synchronous paths with 40 ps of
-inter-clock uncertainty, so the chip's divider must keep the phase offset of
-the two pins within that figure.
-The insertion delay from the ``clk`` pin to the registers is at most 650 ps
-at SS, matching the neighbouring blocks, and both trees are built to the same
-target.
-In scan shift the chip's clock controller puts the tester clock (100 MHz) on
-both clock pins.
+The chip drives ``clk`` at 1.4 GHz and divides ``axil_clk`` by two from the
+same source, as the block contains no divider.
+The rising edges at the two pins must lie within 40 ps of each other,
+because the block times the paths between them as synchronous with that
+uncertainty.
+In scan shift your clock controller puts the 100 MHz tester clock on both
+pins.
 
-Resets and start-up
--------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-``rst_n`` and ``axil_rst_n`` may be asserted and released at any time; the
-block synchronizes both edges of each.
-Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``axil_rst_n`` for at
-least 8 ``axil_clk`` cycles, with both clocks running.
-Either reset may be applied alone, with the outcomes that the interface
-document lists.
+   * - At SS with 5% OCV
+     - New floorplan (run 103)
+     - Signed-off build
+     - Limit
+   * - ``clk`` insertion, to the latest clock pin
+     - 456.4 ps
+     - 492.8 ps
+     - 650 ps
+   * - ``axil_clk`` insertion
+     - 463.9 ps
+     - 496.7 ps
+     - 650 ps
+   * - Skew, both levels flat
+     - 115.0 ps
+     - 117.4 ps
+     - 120 ps
+
+The port budgets count from the mean clock arrival at the block's
+registers, so build the trees of the match finder, the stream DMA and the
+AXI4-Lite master to the same insertion.
+
+Resets
+------
+
+Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``axil_rst_n`` for
+at least 8 ``axil_clk`` cycles, with the clocks running, since both edges
+of each reset are synchronized.
+Either reset can be applied alone (Interface, section Resets).
 
 Test
 ----
 
-Connect ``scan_in[75:0]`` and ``scan_out[75:0]`` to the chip's scan
-controller: 76 chains of at most 800 flops, shifted at 100 MHz with
-``test_mode`` and ``scan_en`` at 1.
-Start memory BIST by raising ``mbist_en`` while no meta-block is in the block,
-and read ``mbist_done`` and ``mbist_fail``, or the BIST fail registers, once
-``mbist_done`` is 1.
+Connect ``scan_in[75:0]`` and ``scan_out[75:0]`` to the scan controller.
+Bits 16e to 16e+15 are engine e's chains (at most 641 flops), bits 64 to 74
+the top's chains on ``clk`` (at most 778) and bit 75 its chain on
+``axil_clk`` (81).
+Shift at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 
-Power
------
+For memory BIST, raise ``mbist_en`` with ``clk`` at speed while no
+meta-block is in the block.
+Every SRAM runs March C− at once, and ``mbist_done`` rises within 3,000
+``clk`` cycles.
+Then read ``mbist_fail``, or ``BIST_FAIL_E0`` to ``BIST_FAIL_E3`` and
+``BIST_FAIL_TOP`` for the failing memories.
 
-The block's power and IR drop are signed off on a power-virus workload that
-keeps every lane and SRAM busy with every clock gate open.
-The top's share of the static drop limit is 1.68% of the supply at the virus
-power, from the bumps to the engines' pins, and the engines' share is 0.72%.
-Expect about 1 A per rail.
+Hand-off files
+--------------
+
+``make handoff`` writes each level's views into ``build/handoff/brotli_engine``
+and ``build/handoff/brotli_encoder``:
+
+- GDS, the top's with the engines merged in
+- LEF abstract (the top's supply pins are its M9 straps)
+- Liberty at SS, FF and TT, each written with only its own corner loaded
+- the routed netlist with its scan chains and the SPEF, both as sign-off
+  read them
+- SDC of each mode (``func``, ``mbist``, ``shift``)
+- the list of ports that are timed through an SRAM
+- the top's bump centres (``brotli_encoder_bumps.csv``)
+- drop maps of each rail at 1 and 1.25 times the virus power, with the
+  worst points and the drop where each engine is fed
+
+``build/handoff/manifest.tsv`` lists every file with its checksum, the
+sign-off run and the commit that made it, and marks the figures that rest
+on the typical-only SRAM views as estimates.
+``make liberty-flat`` compares the top's Liberty with flat timing at its
+ports (within 5 ps optimistic and 10 ps pessimistic).
+``rst_n``, ``axil_rst_n`` and ``mbist_en`` are bounded in the SDC without
+clock latency, which a timing view cannot carry, so constrain them as
+asynchronous inputs.
+The SRAMs are empty cells in both GDS files, since the kit has no SRAM
+layout, so your merge must supply them.
+Their power comes from typical-only Liberty, so the power and IR figures
+are estimates.
