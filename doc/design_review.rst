@@ -220,8 +220,9 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
        um2) is derived, and the top's goal is 235,000 um2, which leaves an
        engine die 275 to 284 um wide
      - The first floorplan of the new top, against the goal
-     - Pass. The top is 417.3 by 542.4 um (226,330 um2, 1.300:1) on an
-       engine die 281.6 um wide (run 103)
+     - Pass. The top is 417.3 by 542.4 um (226,333 um2, 1.300:1) on an
+       engine die 281.6 um wide; the goals check passes at both levels
+       (runs 108 and 109)
    * - O2
      - A 62% single-row engine has about 15,500 um2 for cells, less than
        the 18,230 um2 of run 004, which had 2,643 congested gcell edges; its
@@ -300,7 +301,9 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
        top's drop at each engine's pins to the engine's drop at every clock
        cell and holds the sum to 1.6%
      - ``make clock-ir`` on the whole runs
-     - Open until the whole runs of the new floorplan
+     - Pass. 1.405% at the worst clock cell, a staging bank's clock gate,
+       against 1.6%; the top drops 0.49% to 0.54% at the engines' pins (runs
+       108 and 109)
    * - P6
      - The engine's ``clk`` pin stands in channel 2, the channel with most
        pins, and the longest clock arm is only 5% shorter
@@ -308,8 +311,9 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
      - The pin stays in the channel nearest the middle; the budgets are
        judged on the built trees
      - Clock latencies at both levels, flat insertion and skew
-     - Pass at the engine: the clocks check passes (run 102); flat figures
-       follow in the whole runs
+     - Pass on the limits: flat insertion 456.2 ps against 650 ps and flat
+       skew 114.9 ps against 120 ps (runs 108 and 109), 4.9 ps over the 110
+       ps aimed at
    * - P7
      - The 12 um packer strip has about 918 um2 of rows for the packer, lane
        5's 332 escapes and denser straps

@@ -7,8 +7,8 @@ On the 62% floorplan the engine (run 102) passes its limit on both rails,
 and the top (run 103) passes on a partial run that counts no power in the
 engines.
 The signed-off build (runs 099 and 100) is given beside them.
-The final figures come from the whole sign-off run of the new build, which
-follows.
+The whole sign-off runs of the new build (108 and 109) then counted the
+engines' power, and their figures close this record.
 
 The virus
 ---------
@@ -113,24 +113,24 @@ section "Power grid and IR drop".
      - 102
    * - Top, VDD
      - 1.360%, 1.700%
-     - 1.137%, 1.421% (partial)
+     - 1.405%, 1.756%
      - 1.60%, 2.0%
-     - 103
+     - 109
    * - Top, VSS
      - 1.263%, 1.579%
-     - 1.229%, 1.536% (partial)
+     - 1.249%, 1.561%
      - 1.60%, 2.0%
-     - 103
+     - 109
    * - Clock cells, both levels added
      - 1.360%, 1.700%
-     - not measured
+     - 1.405%, 1.756%
      - 1.6%, 2.0%
-     -
+     - 108, 109
    * - Every cell, both levels added
      - 1.360%, 1.700%
-     - not measured
+     - 1.405%, 1.756%
      - 2.4%, 3.0%
-     -
+     - 108, 109
 
 The signed-off build was judged against the earlier split (top 1.68%,
 engine 0.72%), and its figures also pass the present one.
@@ -182,15 +182,34 @@ x = 294.68 um, where the top's M7 straps stand every 10.8 um instead of
 5.4 um.
 Note that run 103 also leaves out the engines' power, 395 mW of run 100's
 490.9 mW, so the trunk buffer's 0.694% is not like for like.
-Whether the worst point stays in the east strip with the engines' power
-counted is for the whole run to show.
+Run 109 below counts them.
+
+Whole runs of the new build
+---------------------------
+
+Runs 108 and 109 (record ``runs/108_clean_signoff_62.rst``) count the four
+engines at run 108's 99.51 mW each, and the block draws 492.1 mW in the
+window.
+
+.. code-block:: text
+
+   run 108  drop/VDD 0.67968 % (at most 0.8), 4.28 mV at lane[2].u_context_map.u_ram
+   run 109  drop/VDD 1.4046 % (at most 1.6), 8.85 mV at staging[10].u_bank.u_sram.u_clock_gate.u_icg
+            drop/VSS 1.2486 % (at most 1.6), 7.87 mV at u_egress.out_data[279]
+   clock ir: top drop at the engines' pins, VDD 0.487% to 0.507%, VSS 0.488% to 0.535%
+   PASS  worst clock cells: 1.405% at staging[10].u_bank.u_sram.u_clock_gate.u_icg (at most 1.60%), 0 of 2204 over
+
+With the engines' power counted, the worst point stays at the staging
+bank's clock gate in the east strip, where the M7 straps stand 10.8 um
+apart, and the west trunk buffers come next (``clkbuf_7_5__f_clock_top_out``
+at 1.372%).
+Every drop is at least 12% under its limit, so no strap was added and no
+clock buffer was moved; the east strip's M7 pitch is where a later grid
+change would start.
 
 Not checked
 -----------
 
-- The top's drop with the four engines' power counted, the clock-cell and
-  every-cell sums of both levels (``make clock-ir``) and the drop maps, all
-  of which wait for the whole run of the new build.
 - The sustained run's power on the new floorplan and at the top. The only
   sustained figure is the engine's of run 042.
 - Dynamic drop, and glitch power, since activity comes from a run without

@@ -58,3 +58,7 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 105,brotli_encoder,39995,eco,-21.3,n/a,15.6,n/a,0,0,415.1 x 540.3,n/a,n/a,n/a,n/a,101_engine_floorplan_62.rst
 106,brotli_encoder,39995,route-failed,n/a,n/a,n/a,n/a,n/a,n/a,415.1 x 540.3,n/a,n/a,n/a,n/a,101_engine_floorplan_62.rst
 107,brotli_encoder,39995,eco,21.6,0.0,18.7,n/a,0,0,415.1 x 540.3,76.2,n/a,n/a,n/a,101_engine_floorplan_62.rst
+108,brotli_engine,42575,signoff,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,108_clean_signoff_62.rst
+109,brotli_encoder,40023,signoff-fail,15.2,0.0,17.9,n/a,0,0,415.1 x 540.3,76.3,76418,n/a,n/a,108_clean_signoff_62.rst
+110,brotli_engine,42575,signoff-release,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,108_clean_signoff_62.rst
+111,brotli_encoder,40023,drc-lvs,n/a,n/a,n/a,n/a,n/a,0,415.1 x 540.3,n/a,n/a,n/a,n/a,108_clean_signoff_62.rst
