@@ -389,12 +389,11 @@ channel.
      - What is left: four 16.7 um banks beside each engine, then 33 um for
        the stitcher and egress
 
-The engine's utilization is 48.8% at the floorplan and 52% after placement,
-below the planned 62%, because the netlist is 37% smaller than planned while
-the SRAM row fixes the width.
-A 20 um band reaches 61% but raises the congested global-route edges from 113
-to 2,643 (runs 004 to 006), so the band keeps its 40 um and the 62% target is listed
-as a miss.
+The table gives the first floorplan, whose engine started at 48.8%, because
+the netlist came out 37% smaller than planned while five 18.9 um pin
+channels fixed the SRAM row's width (runs 004 to 006).
+The section "Floorplan at RTL freeze" below replaces it, with the engine at
+62%.
 The engines stand from south to north in the order 3, 2, 1, 0, with engines 1
 and 3 mirrored, so that the clk pins of engines 3 and 2, and of 1 and 0, face
 each other across the outer channels.
