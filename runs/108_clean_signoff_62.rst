@@ -94,5 +94,24 @@ The top's DRC in run 111 drew the same windows as run 109.
 A whole run of commit e8b1f0d, which is needed for SIGNOFF PASS at the top,
 was not made in this session.
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make -j2 liberty-flat`` then ran in the same build
+folder at commit 0dd0560, whose design is that of cecd61b (the commits
+between add the hand-off rules only).
+The hand-off wrote 33 files for both levels with ``manifest.tsv``, which
+marks 16 of them as estimates and notes that the top's run is FAIL.
+The top's Liberty agrees with flat timing at its ports:
+
+.. code-block:: text
+
+   liberty: SS setup, largest difference -1.8 ps at s_axil_rdata[9]
+   liberty: SS hold, largest difference -6.5 ps at s_axis_tvalid
+   liberty: TT, 2346 slacks compared, 0 more than 5 ps above or 10 ps below flat
+   liberty-flat: PASS
+
+The views are those of run 109's layout, not of the via fix.
+
 Not run: ``signoff run --release`` at the top, which compares its figures
 with a record and so needs a whole run that passes first.

@@ -37,6 +37,8 @@ Open:
 
 - A whole sign-off run of commit e8b1f0d or later (about 2.5 hours), then
   `signoff run --release` at the top; release 1.0 is not tagged.
+- `make handoff` (33 files with a manifest) and `make liberty-flat`
+  (pass) ran on run 109's build; the views of the via fix are not built.
 - Flat clock skew, 114.9 ps against the limit of 120 ps and the aim of 110 ps.
 - `GATE_OPEN` does not reach each engine's switch-code and row clock gates
   (see `tb/README.rst`), so the virus runs with those two gates not held
