@@ -35,17 +35,6 @@ proc add_delay_buffer {name master target} {
     $pin connect $output_net
 }
 
-# Put a delay buffer in front of a clock gate's clock pin
-proc add_gate_delay {name master gate} {
-    set pin [$gate findITerm CLK]
-    set net [$pin getNet]
-    set location [$gate getLocation]
-    $pin disconnect
-    set output_net [add_clock_buffer $name $master [ord::dbu_to_microns [lindex $location 0]] \
-        [ord::dbu_to_microns [lindex $location 1]] $net]
-    $pin connect $output_net
-}
-
 # Mean late clock arrival over the registers of one clock
 proc mean_register_arrival {clock} {
     set total 0.0
@@ -276,27 +265,9 @@ if {[uplevel #0 $engine_script] > [uplevel #0 $top_script]} {
 # each bank ends at a register, while their write paths start at registers.
 # Sign-off also puts each bank's clock pin, behind its clock gate, about
 # 16 ps later than the layout's extracted wires do.
-# Each bank is balanced on its own: the bank branch's tree leaves the
-# banks' clock pins about 95 ps apart (400.1 to 494.7 ps at SS in the layout
-# of run 109), and the earliest bank set the flat skew to an engine
-# register. Each round puts a delay buffer in front of the clock gate of
-# every bank still more than 10 ps before the aim.
 set bank_pins [lmap item $bank_clocks {get_pins [[[lindex $item 0] getInst] getName]/clk}]
-set bank_aim [expr {[mean_register_arrival clk] - 20.0}]
-for {set count 0} {$count < 12} {incr count} {
-    set delayed 0
-    foreach item $bank_clocks pin $bank_pins {
-        if {[get_property $pin arrival_max_rise] < $bank_aim - 10.0} {
-            add_gate_delay [[lindex $item 2] getName]_delay_$count $delay_master [lindex $item 2]
-            incr delayed
-        }
-    }
-    puts [format "clock: %d bank clock gates delayed in round %d, aim %.1f ps" $delayed $count $bank_aim]
-    if {$delayed == 0} {
-        break
-    }
-    estimate_parasitics -placement
-}
+set bank_script [list mean_pin_arrival $bank_pins]
+delay_until_matched "bank clock pins" $bank_script {expr {[mean_register_arrival clk] - 20.0}} clock_banks
 foreach pin $bank_pins {
     puts [format "clock: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
