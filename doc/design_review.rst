@@ -222,7 +222,7 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
      - The first floorplan of the new top, against the goal
      - Pass. The top is 417.3 by 542.4 um (226,333 um2, 1.300:1) on an
        engine die 281.6 um wide; the goals check passes at both levels
-       (runs 108 and 109)
+       (runs 108 and 109, and in release 1.0, runs 112 and 118)
    * - O2
      - A 62% single-row engine has about 15,500 um2 for cells, less than
        the 18,230 um2 of run 004, which had 2,643 congested gcell edges; its
@@ -312,8 +312,10 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
        judged on the built trees
      - Clock latencies at both levels, flat insertion and skew
      - Pass on the limits: flat insertion 456.2 ps against 650 ps and flat
-       skew 114.9 ps against 120 ps (runs 108 and 109), 4.9 ps over the 110
-       ps aimed at
+       skew 114.9 ps against 120 ps (runs 108 and 109, and release 1.0),
+       4.9 ps over the 110 ps aimed at; balancing each staging bank's clock
+       on its own gave 102.6 ps (run 114) but failed IR at the clustered
+       bank clock gates (run 116), so it is not in the release
    * - P7
      - The 12 um packer strip has about 918 um2 of rows for the packer, lane
        5's 332 escapes and denser straps

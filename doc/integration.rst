@@ -102,22 +102,23 @@ with one moved 50 um vertically.
 Power and IR drop
 -----------------
 
+Figures of release 1.0 (runs 112 and 118, record
+``runs/112_release_1_0.rst``), at SS, 0.63 V, 100 C.
+The SRAMs' power comes from typical-only Liberty, so these are estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Power at SS, 0.63 V, 100 C
+   * - Power
      - Figure
      - Run
    * - Engine, virus window
      - 99.5 mW
-     - 102
-   * - Top's own cells, virus window (engines not counted)
-     - 94.1 mW
-     - 103
-   * - Block, virus window, signed-off build
-     - 490.9 mW
-     - 099, 100
+     - 112
+   * - Block, virus window, with the four engines' runs
+     - 492.1 mW
+     - 118
    * - Engine, sustained run, earlier engine floorplan
      - 45.0 mW
      - 042
@@ -125,8 +126,8 @@ Power and IR drop
      - not measured
      -
 
-The signed-off build draws about 0.78 A a rail (0.97 A at 1.25 times the
-virus power), about 16 mA a bump.
+The block draws about 0.78 A a rail in the virus window (0.98 A at 1.25
+times the virus power), about 16 mA a bump.
 Sign-off holds every feed point at the supply, so the block's drop starts
 at its bumps and uses all of the specification's 3% per rail at 1.25 times
 the virus power.
@@ -134,33 +135,31 @@ Your package and grid above the bumps must not add to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 23 23
+   :widths: 34 13 13 40
 
    * - Drop, each rail
      - Limit, virus power
      - At 1.25 times
-     - Signed-off build (runs 099, 100)
-     - New floorplan
+     - Release 1.0, virus power
    * - Top, from the bumps
      - 1.60%
      - 2.0%
-     - VDD 1.360%, VSS 1.263%
-     - not measured
+     - VDD 1.405%, VSS 1.249% (run 118)
    * - Engine, from the top's M7 landings
      - 0.80%
      - 1.0%
-     - VDD 0.695%, VSS 0.665%
-     - VDD 0.680%, VSS 0.653% (run 102)
+     - VDD 0.680%, VSS 0.653% (run 112)
+   * - Top, at the engines' pins
+     - in the top's 1.60%
+     - in the top's 2.0%
+     - VDD 0.487% to 0.507%, VSS 0.488% to 0.535%
    * - Clock cells, both levels added
      - 1.6%
      - 2.0%
-     - 1.360%
-     - not measured
+     - 1.405% at a staging bank's clock gate, 1.756% at 1.25 times
 
-The signed-off build was held to an earlier split (top 1.68%, engine
-0.72%).
-The whole sign-off run of the new floorplan, with the four engines' power
-counted, replaces that build's figures.
+The drop maps of each rail at both levels, at 1 and 1.25 times the virus
+power, are among the hand-off files.
 
 Clocks
 ------
@@ -175,23 +174,19 @@ pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
-   * - At SS with 5% OCV
-     - New floorplan (run 103)
-     - Signed-off build
+   * - At SS with 5% OCV, both levels flat
+     - Release 1.0
      - Limit
    * - ``clk`` insertion, to the latest clock pin
-     - 456.4 ps
-     - 492.8 ps
+     - 456.2 ps
      - 650 ps
    * - ``axil_clk`` insertion
      - 463.9 ps
-     - 496.7 ps
      - 650 ps
-   * - Skew, both levels flat
-     - 115.0 ps
-     - 117.4 ps
+   * - Skew between clock pins of flops, latches and SRAMs
+     - 114.9 ps (aim 110 ps)
      - 120 ps
 
 The port budgets count from the mean clock arrival at the block's

@@ -531,7 +531,8 @@ instead of 43,616 um2, 26% denser, and the current under the literal-code
 SRAMs and the packer rises with it.
 The engine's share of the drop is raised to 0.80% and the top's lowered to
 1.60% (the architecture's section "Power grid and IR drop"); the top's drop
-at the engines' pins was 0.40% to 0.45% in the signed-off build.
+at the engines' pins was 0.40% to 0.45% in runs 099 and 100 and is 0.49%
+to 0.54% in release 1.0.
 
 Power grid and IR drop
 ----------------------
@@ -701,32 +702,44 @@ Two RTL changes followed the freeze, each with its reason.
      - 244 flops more, ``mbist_done`` unchanged at 2,571 cycles (run 084)
 
 
-Figures of the signed-off build
--------------------------------
+Figures of release 1.0
+----------------------
 
-One ``make signoff`` call on a clean checkout of commit ``251300c`` signed
-off both levels on the frozen RTL with the two changes above (runs 099 and
-100, record ``runs/099_clean_signoff_pass.rst``).
+One ``make signoff`` call on a clean checkout of commit ``1b78b58`` built
+release 1.0 on the frozen RTL and the floorplan at RTL freeze (runs 112 and
+118, with the release runs 117 and 119; record
+``runs/112_release_1_0.rst``).
+The build signed off before it, on the first floorplan, was commit
+``251300c`` (runs 099 and 100, record ``runs/099_clean_signoff_pass.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Engine (run 099)
-     - Top (run 100)
+     - Engine (run 112)
+     - Top (run 118)
    * - Synthesized cells
      - 42,575
-     - 39,995 of its own
+     - 40,023 of its own
    * - Placed cells
-     - 52,792
-     - 79,792 of its own
+     - 53,562
+     - 76,418 of its own
    * - Outline (die)
-     - 319.3 × 136.6 um
-     - 460.5 × 598.6 um (1.30:1)
+     - 281.6 × 122.6 um (34,513 um2)
+     - 417.3 × 542.4 um (226,333 um2, 1.30:1)
    * - Utilization at the floorplan and after placement
-     - 48.8% and 53.2%
-     - 76.0% after placement
+     - 62.1% and 67.8%
+     - 76.3% after placement
+   * - Setup at SS and hold at FF
+     - +28.8 ps and +8.0 ps
+     - +15.2 ps and +17.9 ps
+   * - IR drop at the virus power, VDD and VSS
+     - 0.680% and 0.653%
+     - 1.405% and 1.249%
+   * - Power in the virus window
+     - 99.5 mW
+     - 492.1 mW with the four engines
    * - Line and branch coverage
      - 99.1% and 98.3%
      - 99.3% and 98.6%

@@ -62,3 +62,11 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 109,brotli_encoder,40023,signoff-fail,15.2,0.0,17.9,n/a,0,0,415.1 x 540.3,76.3,76418,n/a,n/a,108_clean_signoff_62.rst
 110,brotli_engine,42575,signoff-release,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,108_clean_signoff_62.rst
 111,brotli_encoder,40023,drc-lvs,n/a,n/a,n/a,n/a,n/a,0,415.1 x 540.3,n/a,n/a,n/a,n/a,108_clean_signoff_62.rst
+112,brotli_engine,42575,signoff,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,112_release_1_0.rst
+113,brotli_encoder,40023,signoff-killed,n/a,n/a,n/a,n/a,n/a,0,415.1 x 540.3,n/a,n/a,n/a,n/a,112_release_1_0.rst
+114,brotli_encoder,40023,eco-trial,25.9,0.0,16.6,n/a,0,0,415.1 x 540.3,76.3,76697,10060.2,12.9,114_bank_clock_balance.rst
+115,brotli_engine,42575,signoff,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,112_release_1_0.rst
+116,brotli_encoder,40023,signoff-fail,16.1,0.0,17.0,n/a,0,0,415.1 x 540.3,76.3,76765,10065.4,n/a,112_release_1_0.rst
+117,brotli_engine,42575,signoff-release,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,112_release_1_0.rst
+118,brotli_encoder,40023,signoff,15.2,0.0,17.9,n/a,0,0,415.1 x 540.3,76.3,76418,n/a,n/a,112_release_1_0.rst
+119,brotli_encoder,40023,signoff-release,15.2,0.0,17.9,n/a,0,0,415.1 x 540.3,76.3,76418,n/a,n/a,112_release_1_0.rst

@@ -12,34 +12,37 @@ context-modeled codes from per-lane SRAMs.
 AXI4-Lite at half the core clock configures the block.
 The chip carries two such blocks.
 
-![The top level after placement (build of runs 108 and 109, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
+![The top level after placement (release 1.0, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
 
-The engines now start at the specification's 62% utilization (die 281.6 x
+**Release 1.0** is the commit tagged `v1.0`; its design files
+are those of commit 1b78b58.
+One `make signoff` on a clean clone of 1b78b58, with an empty home and build
+folder, gave SIGNOFF PASS for the engine (run 112) and, for the top, the
+same command re-run in that build folder after the first was ended out of
+memory, SIGNOFF PASS (run 118).
+`signoff run --release` then gave SIGNOFF PASS at both levels (run 117 for
+the engine, run 119 for the top), with every figure within the record's 2%
+(record `runs/112_release_1_0.rst`).
+The engines start at the specification's 62% utilization (die 281.6 x
 122.6 um, 34,513 um2) and the top is drawn around them (417.3 x 542.4 um,
-226,333 um2), inside the outline goals of 35,000 and 235,000 um2 (record
-`runs/101_engine_floorplan_62.rst`).
-One `make signoff` on a clean checkout of commit cecd61b gave SIGNOFF PASS
-for the engine (run 108, and run 110 with `--release`) and SIGNOFF FAIL for
-the top (run 109), whose only failed check is DRC: 22 markers of one M4
-spacing rule where supply vias sit on an SRAM's pin edge inside the
-engines (record `runs/108_clean_signoff_62.rst`).
-Commit e8b1f0d removes those vias after engine routing, which leaves the
-engine's views and the top's layout unchanged; the engine's layout checks
-and IR and the top's DRC and LVS pass on it (run 111), but no whole run of
-that commit has been made, so **the top is not signed off on the new
-floorplan**.
-The last build signed off at both levels is commit 251300c (runs 099 and
-100, record `runs/099_clean_signoff_pass.rst`), on the old floorplan, whose
-engine started at 48.8%.
+226,333 um2), inside the outline goals of 35,000 and 235,000 um2.
+`signoff/pending` is empty.
 The RTL is frozen (see the plan, section "RTL freeze").
 
-Open:
+To rebuild the hand-off views, run `make signoff` on a clean checkout (about
+3 hours on 8 threads; it ends with `make handoff` and `make liberty-flat`),
+or `make handoff` in a build folder that holds both sign-off runs; the views
+and `manifest.tsv` land in `build/handoff`.
 
-- A whole sign-off run of commit e8b1f0d or later (about 2.5 hours), then
-  `signoff run --release` at the top; release 1.0 is not tagged.
-- `make handoff` (33 files with a manifest) and `make liberty-flat`
-  (pass) ran on run 109's build; the views of the via fix are not built.
-- Flat clock skew, 114.9 ps against the limit of 120 ps and the aim of 110 ps.
+Open, and where the release falls short of the aims:
+
+- Flat clock skew, 114.9 ps against the limit of 120 ps and the aim of
+  110 ps. Balancing each staging bank's clock on its own brought it to
+  102.6 ps (run 114), but the delay buffers stood beside eight bank clock
+  gates that the placement had put together, and that spot's VSS drop rose
+  to 1.657% against 1.60% (run 116), so the change was taken back. Placing
+  each bank's clock gate beside its bank is the fix that the runs point to;
+  it was not made.
 - `GATE_OPEN` does not reach each engine's switch-code and row clock gates
   (see `tb/README.rst`), so the virus runs with those two gates not held
   open; the RTL is frozen.
@@ -49,40 +52,43 @@ Open:
 - The sign-off mutant check cannot count the clock-gate mutants 19, 25 and
   99; the gate bench (`make clock-gates`) catches all three on hand-made
   copies (`runs/040_mutants.rst`).
+- SRAM timing and power come from typical-only Liberty, so every figure
+  through an SRAM, the power and the IR drop are estimates.
 
-![Top VDD drop at the virus power (run 109, drawn by make ir-maps)](doc/images/ir_top_vdd.png)
+![Top VDD drop at the virus power (release 1.0, run 118, drawn by make ir-maps)](doc/images/ir_top_vdd.png)
 
 ## Targets and results
 
-Figures are from runs 108 (engine) and 109 (top) of commit cecd61b unless
-stated.
+Figures are from release 1.0: runs 112 (engine) and 118 (top) of the
+design of commit 1b78b58, and the project's checks on their outputs,
+unless stated.
 
 | Target | Specification | Aim | Measured | Run |
 | --- | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | setup +10 ps | engine +28.8 ps; top +15.2 ps in the functional and memory BIST modes; flat +15.2 ps | 108, 109, `make flat-timing` |
-| Hold, SS and FF | 10 ps uncertainty | +5 ps | engine +8.0 ps; top +18.4 ps (functional), +17.9 ps (shift); flat +8.0 ps at FF, in every mode | 108, 109, `make flat-timing` |
-| Engine utilization at start | 62% | | 62.1% (67.8% placed) | 108, `make brotli_engine-check` |
-| Engine die | at most 35,000 um2 | | 34,513 um2 (281.6 x 122.6 um) | 108 |
-| Top die | at most 235,000 um2, 1.3:1 portrait | | 226,333 um2 (417.3 x 542.4 um, 1.300) | 109 |
-| Cells, engine | 67,000 planned (134,000 ceiling) | | 42,575 synthesized, 53,562 placed | 108 |
-| Cells, top's own | 30,000 planned (60,000 ceiling) | | 40,023 synthesized, 76,418 placed | 109 |
-| SRAMs | 88 | | 88 (18 an engine at six lanes, 16 banks) | 108, 109 |
+| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | setup +10 ps | engine +28.8 ps; top +15.2 ps in the functional and memory BIST modes; flat +15.2 ps | 112, 118, `make flat-timing` |
+| Hold, SS and FF | 10 ps uncertainty | +5 ps | engine +8.0 ps; top +18.4 ps (functional), +17.9 ps (shift); flat +8.0 ps at FF, in every mode | 112, 118, `make flat-timing` |
+| Engine utilization at start | 62% | | 62.1% (67.8% placed) | 112, `make brotli_engine-check` |
+| Engine die | at most 35,000 um2 | | 34,513 um2 (281.6 x 122.6 um) | 112 |
+| Top die | at most 235,000 um2, 1.3:1 portrait | | 226,333 um2 (417.3 x 542.4 um, 1.300) | 118 |
+| Cells, engine | 67,000 planned (134,000 ceiling) | | 42,575 synthesized, 53,562 placed | 112 |
+| Cells, top's own | 30,000 planned (60,000 ceiling) | | 40,023 synthesized, 76,418 placed | 118 |
+| SRAMs | 88 | | 88 (18 an engine at six lanes, 16 banks) | 112, 118 |
 | SLVT share | at most 35% at each level and together | | engine 5.32%, top 13.53%, both levels 7.48% | `make slvt-share` |
 | Scan chains | at most 800 flops | | engine 16 of at most 641; top 11 on clk and 1 of 81 on axil_clk; every chain shifts in simulation on the routed netlists | `make scan-shift` |
 | Throughput N/M | at most 1.0 | | 2,728 / 2,775 = 0.983 | bench `test=workload,seed=9` |
 | Clock insertion, flat | 650 ps | | 456.2 ps on clk, 463.9 ps on axil_clk | `make flat-clocks` |
-| Clock skew, flat | 120 ps | 110 ps | 114.9 ps between flop, latch and SRAM clock pins, 4.9 ps over the aim, from an engine 1 packer flop to a staging bank SRAM (176.0 ps with clock gates counted, for information) | `make flat-clocks` |
-| Static IR drop at the virus power | 1.60% top, 0.80% engine, 1.6% at clock cells | 5% under each | engine 0.680% (VDD) and 0.653% (VSS) fed at the landings; top 1.405% (VDD) and 1.249% (VSS) from the bumps, with the engines' power; both levels added at every clock cell 1.405% at worst (a bank clock gate), 1.756% at 1.25 times the virus power against 2%; the top drops 0.49% to 0.54% at the engines' pins; maps in `doc/images` | 108, 109, `make clock-ir` |
-| Power at the virus window | more than the sustained run | | engine 99.5 mW; top 492.1 mW with the four engines' runs (SRAMs from Liberty, estimates) | 108, 109 |
-| DRC and LVS | no error beyond a stock block's | | engine clean; top LVS clean, DRC 22 markers of M4.S.2, cleared by commit e8b1f0d in the same windows (run 111) | 108, 109, 111 |
-| Memory BIST | passes on the final netlists | | gate-level simulation with BIST passes at both levels | 108, 109 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | 108, 109 |
+| Clock skew, flat | 120 ps | 110 ps | 114.9 ps between flop, latch and SRAM clock pins, 4.9 ps over the aim, from an engine 1 packer flop to a staging bank SRAM (176.0 ps with clock gates counted, for information); 102.6 ps in the trial of run 114, not released (IR, run 116) | `make flat-clocks` |
+| Static IR drop at the virus power | 1.60% top, 0.80% engine, 1.6% at clock cells | 5% under each | engine 0.680% (VDD) and 0.653% (VSS) fed at the landings; top 1.405% (VDD) and 1.249% (VSS) from the bumps, with the engines' power; both levels added at every clock cell 1.405% at worst (a bank clock gate), 1.756% at 1.25 times the virus power against 2%; the top drops 0.49% to 0.54% at the engines' pins; maps in `doc/images` | 112, 118, `make clock-ir` |
+| Power at the virus window | more than the sustained run | | engine 99.5 mW; top 492.1 mW with the four engines' runs (SRAMs from Liberty, estimates) | 112, 118 |
+| DRC and LVS | no error beyond a stock block's | | engine and top clean (the top's DRC on the 462 windows that found run 109's M4.S.2 markers, now cleared) | 112, 118 |
+| Memory BIST | passes on the final netlists | | gate-level simulation with BIST passes at both levels | 112, 118 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | 112, 118 |
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, the gate bench, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (38 minutes on a clean clone of commit cecd61b with an empty home folder, beside a sign-off run; its two scan runs on a wrong chain list and on a tied scan input must fail, and do) |
+| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, the gate bench, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (33 minutes on a clean clone of commit 7b7bad1, whose design files are the release's, and 38 minutes on 93e6e58, each with an empty home folder and beside sign-off runs; its two scan runs on a wrong chain list and on a tied scan input must fail, and do) |
 | `make brotli_engine-route` | Engine from synthesis through detailed routing |
 | `make brotli_encoder-route` | Top level through detailed routing (builds the engine's views first) |
 | `make brotli_encoder-eco` | The timing ECO on the routed top |
@@ -90,7 +96,7 @@ stated.
 | `make handoff` | Both levels' GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC and drop maps at 1 and 1.25 times the virus power, with a manifest, in `build/handoff` (needs the sign-off outputs) |
 | `make clock-gates` | The gate bench: every clock gate closed while its unit idles and open with `GATE_OPEN` |
 | `make liberty-flat` | The top's Liberty against flat timing at its ports |
-| `make signoff` | Both whole sign-off runs, then the flat timing, flat clock, SLVT and clock-cell IR checks, the hand-off views and the Liberty check (about 2.5 hours from an empty build folder) |
+| `make signoff` | Both whole sign-off runs, then the flat timing, flat clock, SLVT and clock-cell IR checks, the hand-off views and the Liberty check (about 3 hours from an empty build folder on 8 threads; give it at least 32 GB of memory and run nothing else large beside it) |
 | `make model-test` | The reference model's decode test |
 | `make scan-shift` | Scan shift through every chain of both levels' routed netlists (about 5 minutes) |
 | `make flat-timing flat-clocks slvt-share clock-ir ir-maps` | The project's own checks on both sign-off outputs (`checks/README.rst`, `checks/ir_README.rst`) |
