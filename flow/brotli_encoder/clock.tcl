@@ -229,14 +229,67 @@ puts "clock: [llength $top_loads] top sinks moved to the top and bank branches"
 # Build the top's trees
 # Clock wires are estimated on M5, where the trees are routed. The builder
 # gets only the top and bank branches and the axil_clk port, and each of
-# these trees is balanced to the others afterwards.
+# these trees is balanced to the others afterwards. With BANK_GATES set to
+# beside, the bank branch is built on its own further down.
 set_wire_rc -clock -layer M5
 set axil_net [[$block findBTerm axil_clk] getNet]
+set gates_beside_banks [expr {[info exists ::env(BANK_GATES)] && $::env(BANK_GATES) eq "beside"}]
 puts "clock: building the trees"
-clock_tree_synthesis -clk_nets [list [$top_net getName] [$bank_net getName] [$axil_net getName]] \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 30 -no_gate_clones
+if {!$gates_beside_banks} {
+    clock_tree_synthesis -clk_nets [list [$top_net getName] [$bank_net getName] [$axil_net getName]] \
+        -root_buf BUFx16f_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+        -max_skew 30 -no_gate_clones
+} else {
+    clock_tree_synthesis -clk_nets [list [$top_net getName] [$axil_net getName]] \
+        -root_buf BUFx16f_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+        -max_skew 30 -no_gate_clones
+
+    # Move each bank clock gate beside its bank's clock pin
+    # The floorplan keeps the engines' port registers in bands beside the
+    # engines, and that takes in the gates of the middle banks, whose enables
+    # come from engine ports. Up to 85 um from their banks, those gates set
+    # the banks' clock pins apart by their wires. Out of the band and beside
+    # the pin, each gate drives its bank alone. The gates move only after the
+    # top's trees are built, so that those stay as they were, and they stay
+    # firm while the bank tree is built, since the tree builder would
+    # otherwise move them back toward their enables.
+    set bank_halo [ord::microns_to_dbu 1.08]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach item $bank_clocks {
+        lassign $item pin net gate
+        set region [$gate getRegion]
+        if {$region ne "NULL"} {
+            $region removeInst $gate
+        }
+        set bank_box [[$pin getInst] getBBox]
+        set pin_box [$pin getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set gate_width [[$gate getMaster] getWidth]
+        set gate_height [[$gate getMaster] getHeight]
+        if {$pin_x - [$bank_box xMin] < [$bank_box xMax] - $pin_x} {
+            set gate_x [expr {([$bank_box xMin] - $bank_halo - $gate_width) / $site_width * $site_width}]
+        } else {
+            set gate_x [expr {([$bank_box xMax] + $bank_halo + $site_width - 1) / $site_width * $site_width}]
+        }
+        set gate_y [expr {$pin_y / $gate_height * $gate_height}]
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus FIRM
+    }
+
+    # Build the bank tree
+    # Only the strong buffers are offered, since with the weak ones the tree
+    # came out six levels deep along the bank column and 60 ps late.
+    clock_tree_synthesis -clk_nets [list [$bank_net getName]] \
+        -root_buf BUFx16f_ASAP7_75t_L \
+        -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+        -max_skew 30 -no_gate_clones
+    foreach item $bank_clocks {
+        [lindex $item 2] setPlacementStatus PLACED
+    }
+}
 
 # Time the trees
 set_propagated_clock [all_clocks]
@@ -266,8 +319,36 @@ if {[uplevel #0 $engine_script] > [uplevel #0 $top_script]} {
 # Sign-off also puts each bank's clock pin, behind its clock gate, about
 # 16 ps later than the layout's extracted wires do.
 set bank_pins [lmap item $bank_clocks {get_pins [[[lindex $item 0] getInst] getName]/clk}]
-set bank_script [list mean_pin_arrival $bank_pins]
-delay_until_matched "bank clock pins" $bank_script {expr {[mean_register_arrival clk] - 20.0}} clock_banks
+if {!$gates_beside_banks} {
+    set bank_script [list mean_pin_arrival $bank_pins]
+    delay_until_matched "bank clock pins" $bank_script {expr {[mean_register_arrival clk] - 20.0}} clock_banks
+} else {
+    # Balance each leaf of the bank tree on its own
+    # The tree reaches the gates of the middle bank rows, near its root,
+    # about 50 ps before those of the outer rows. Each round puts a delay
+    # buffer in front of every leaf buffer whose banks are still more than
+    # 10 ps before the aim on average.
+    set bank_leaves [dict create]
+    foreach item $bank_clocks pin $bank_pins {
+        set leaf [[[[lindex $item 2] findITerm CLK] getNet] getFirstOutput]
+        dict lappend bank_leaves [[$leaf getInst] getName] $pin
+    }
+    set bank_aim [expr {[mean_register_arrival clk] - 20.0}]
+    for {set count 0} {$count < 12} {incr count} {
+        set delayed 0
+        dict for {leaf pins} $bank_leaves {
+            if {[mean_pin_arrival $pins] < $bank_aim - 10.0} {
+                add_delay_buffer ${leaf}_delay_$count $delay_master [$block findInst $leaf]
+                incr delayed
+            }
+        }
+        puts [format "clock: %d of %d bank leaf buffers delayed in round %d, aim %.1f ps" $delayed [dict size $bank_leaves] $count $bank_aim]
+        if {$delayed == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
 foreach pin $bank_pins {
     puts [format "clock: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
@@ -284,6 +365,20 @@ delay_until_matched "axil_clk registers" {mean_register_arrival axil_clk} {mean_
 # Legalize the tree buffers
 detailed_placement
 check_placement
+
+# Check that the bank clock gates stayed beside their banks
+if {$gates_beside_banks} {
+    foreach item $bank_clocks {
+        lassign $item pin net gate
+        set pin_box [$pin getBBox]
+        set gate_box [$gate getBBox]
+        set distance [ord::dbu_to_microns [expr {abs([$gate_box xMin] - [$pin_box xMin]) + abs([$gate_box yMin] - [$pin_box yMin])}]]
+        if {$distance > 5.0} {
+            error [format "clock: %s stands %.1f um from its bank's clock pin" [$gate getName] $distance]
+        }
+    }
+    puts "clock: every bank clock gate within 5 um of its bank's clock pin"
+}
 
 # Source the constraints again
 # With the tree built, the port delays count from the mean clock arrival at

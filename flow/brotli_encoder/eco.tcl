@@ -147,11 +147,15 @@ puts "eco: $kept port nets kept"
 # its own wires. On the layout of run 081 that put the ingress inputs' hold
 # 12.4 ps better than sign-off, and in run 089 the egress ready's setup
 # 4.7 ps better. The margins cover these gaps and the estimated wires of the
-# new cells.
+# new cells. ECO_HOLD_MARGIN lowers the hold margin for a trial: in run 120
+# sign-off's hold on the ingress inputs came out 1.7 ps above the layout's,
+# and the 16 ps margin padded 205 ingress registers behind the ingress
+# valid's select, which cost them 11 ps of setup after rerouting.
 puts "eco: repair setup"
 repair_timing -setup -setup_margin 15
 puts "eco: repair hold"
-repair_timing -hold -hold_margin 16
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 16}]
+repair_timing -hold -hold_margin $hold_margin
 puts [format "eco: setup %.1f ps, hold %.1f ps before routing" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize and reroute the changed nets

@@ -81,7 +81,7 @@ $(TOP)-place: $(TOP_BUILD)/3_place.odb
 # Clock tree
 # The engine views must carry the engines' clock insertion, so they come from
 # the routed engine with propagated clocks; the stage stops on a view without.
-$(eval $(call top_stage,4_clock,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/3_place.odb $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_VIEWS)/brotli_engine_FF.lib $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/3_place.odb REPORTS=$(TOP_BUILD)/reports FAST_LIBERTY="$(TOP_FAST_LIBERTY)"))
+$(eval $(call top_stage,4_clock,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/3_place.odb $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_VIEWS)/brotli_engine_FF.lib $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/3_place.odb REPORTS=$(TOP_BUILD)/reports FAST_LIBERTY="$(TOP_FAST_LIBERTY)" $(if $(TOP_BANK_GATES),BANK_GATES=$(TOP_BANK_GATES))))
 
 $(TOP)-clock: $(TOP_BUILD)/4_clock.odb
 .PHONY: $(TOP)-clock
@@ -96,7 +96,7 @@ $(TOP)-route: $(TOP_BUILD)/5_route.odb
 
 # Timing ECO on the routed top
 # The functional repair comes first, then the shift mode's hold repair.
-$(eval $(call top_stage,6_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_route.odb $(TOP_CONSTRAINTS)/shift.sdc flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/5_route.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" SHIFT_SDC=$(TOP_CONSTRAINTS)/shift.sdc))
+$(eval $(call top_stage,6_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_route.odb $(TOP_CONSTRAINTS)/shift.sdc flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/5_route.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" SHIFT_SDC=$(TOP_CONSTRAINTS)/shift.sdc $(if $(TOP_ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))))
 
 $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.odb
 
