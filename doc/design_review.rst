@@ -315,7 +315,11 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
        skew 114.9 ps against 120 ps (runs 108 and 109, and release 1.0),
        4.9 ps over the 110 ps aimed at; balancing each staging bank's clock
        on its own gave 102.6 ps (run 114) but failed IR at the clustered
-       bank clock gates (run 116), so it is not in the release
+       bank clock gates (run 116), so it is not in the release. With each
+       bank's clock gate beside its bank, the trials of runs 120 and 121
+       gave 94.3 ps and 94.2 ps, but run 120 missed the setup aim and
+       run 121 fails flat hold by 0.4 ps at two ingress inputs; neither had
+       a whole run
    * - P7
      - The 12 um packer strip has about 918 um2 of rows for the packer, lane
        5's 332 escapes and denser straps

@@ -28,6 +28,10 @@ The engines start at the specification's 62% utilization (die 281.6 x
 226,333 um2), inside the outline goals of 35,000 and 235,000 um2.
 `signoff/pending` is empty.
 The RTL is frozen (see the plan, section "RTL freeze").
+Commits after `v1.0` add two settings of the top's clock stage and ECO for
+the skew trials of runs 120 and 121 (below); without them, the flow writes
+databases byte-identical to the release's, so `make signoff` still builds
+release 1.0's design.
 
 To rebuild the hand-off views, run `make signoff` on a clean checkout (about
 3 hours on 8 threads; it ends with `make handoff` and `make liberty-flat`),
@@ -37,12 +41,28 @@ and `manifest.tsv` land in `build/handoff`.
 Open, and where the release falls short of the aims:
 
 - Flat clock skew, 114.9 ps against the limit of 120 ps and the aim of
-  110 ps. Balancing each staging bank's clock on its own brought it to
-  102.6 ps (run 114), but the delay buffers stood beside eight bank clock
-  gates that the placement had put together, and that spot's VSS drop rose
-  to 1.657% against 1.60% (run 116), so the change was taken back. Placing
-  each bank's clock gate beside its bank is the fix that the runs point to;
-  it was not made.
+  110 ps. Three attempts are recorded, none yet in a whole run that
+  passes:
+  1. Delay buffers in front of each staging bank's clock gate: 102.6 ps
+     (run 114), but the whole run failed IR, VSS 1.657% against 1.60%,
+     beside eight bank clock gates that the placement had put together
+     (run 116); taken back.
+  2. Each bank's clock gate beside its bank and each leaf of the bank
+     tree balanced on its own (`make ... TOP_BANK_GATES=beside`): 94.3 ps,
+     but sign-off setup fell to +7.3 ps, under the +10 ps aim, on ingress
+     registers that the ECO's hold repair had padded (run 120).
+  3. The same with the ECO's functional hold margin at 10 ps
+     (`TOP_ECO_HOLD_MARGIN=10`): 94.2 ps, sign-off setup +10.9 ps and hold
+     +11.0 ps (functional) and +10.8 ps (shift) at FF, IR 1.35% and 1.21%
+     against 1.60% (run 121), but `make flat-timing` fails it, hold -0.4 ps
+     at FF on two ingress data inputs.
+  What limits it now is the ingress data's window of about 24 ps between
+  setup, through the ingress valid's select, and hold, which the flat
+  session reads about 11 ps tighter than sign-off; why the bank change
+  took 10 ps from the ingress inputs' hold before the ECO was not found.
+  Runs 120 and 121 are trials on the release build with no whole run, so
+  the release keeps the default settings. Record
+  `runs/120_bank_gates_beside_banks.rst`.
 - `GATE_OPEN` does not reach each engine's switch-code and row clock gates
   (see `tb/README.rst`), so the virus runs with those two gates not held
   open; the RTL is frozen.
@@ -77,7 +97,7 @@ unless stated.
 | Scan chains | at most 800 flops | | engine 16 of at most 641; top 11 on clk and 1 of 81 on axil_clk; every chain shifts in simulation on the routed netlists | `make scan-shift` |
 | Throughput N/M | at most 1.0 | | 2,728 / 2,775 = 0.983 | bench `test=workload,seed=9` |
 | Clock insertion, flat | 650 ps | | 456.2 ps on clk, 463.9 ps on axil_clk | `make flat-clocks` |
-| Clock skew, flat | 120 ps | 110 ps | 114.9 ps between flop, latch and SRAM clock pins, 4.9 ps over the aim, from an engine 1 packer flop to a staging bank SRAM (176.0 ps with clock gates counted, for information); 102.6 ps in the trial of run 114, not released (IR, run 116) | `make flat-clocks` |
+| Clock skew, flat | 120 ps | 110 ps | 114.9 ps between flop, latch and SRAM clock pins, 4.9 ps over the aim, from an engine 1 packer flop to a staging bank SRAM (176.0 ps with clock gates counted, for information); 94.2 ps in the trial of run 121 with the bank clock gates beside their banks, which fails flat hold by 0.4 ps and had no whole run | `make flat-clocks` |
 | Static IR drop at the virus power | 1.60% top, 0.80% engine, 1.6% at clock cells | 5% under each | engine 0.680% (VDD) and 0.653% (VSS) fed at the landings; top 1.405% (VDD) and 1.249% (VSS) from the bumps, with the engines' power; both levels added at every clock cell 1.405% at worst (a bank clock gate), 1.756% at 1.25 times the virus power against 2%; the top drops 0.49% to 0.54% at the engines' pins; maps in `doc/images` | 112, 118, `make clock-ir` |
 | Power at the virus window | more than the sustained run | | engine 99.5 mW; top 492.1 mW with the four engines' runs (SRAMs from Liberty, estimates) | 112, 118 |
 | DRC and LVS | no error beyond a stock block's | | engine and top clean (the top's DRC on the 462 windows that found run 109's M4.S.2 markers, now cleared) | 112, 118 |
@@ -88,10 +108,11 @@ unless stated.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, the gate bench, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (33 minutes on a clean clone of commit 7b7bad1, whose design files are the release's, and 38 minutes on 93e6e58, each with an empty home folder and beside sign-off runs; its two scan runs on a wrong chain list and on a tied scan input must fail, and do) |
+| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, the gate bench, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (33 minutes on a clean clone of commit 7b7bad1, whose design files are the release's, 38 minutes on 93e6e58 and 32 minutes on 5b1a481, each with an empty home folder and beside sign-off runs; its two scan runs on a wrong chain list and on a tied scan input must fail, and do) |
 | `make brotli_engine-route` | Engine from synthesis through detailed routing |
 | `make brotli_encoder-route` | Top level through detailed routing (builds the engine's views first) |
 | `make brotli_encoder-eco` | The timing ECO on the routed top |
+| `make signoff TOP_BANK_GATES=beside TOP_ECO_HOLD_MARGIN=10` | The same, with the top's bank clock gates beside their banks and the ECO's hold margin at 10 ps (the settings of run 121, which fail flat hold by 0.4 ps and are not signed off) |
 | `make length-codes` | The length code unit test over every 16-bit value |
 | `make handoff` | Both levels' GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC and drop maps at 1 and 1.25 times the virus power, with a manifest, in `build/handoff` (needs the sign-off outputs) |
 | `make clock-gates` | The gate bench: every clock gate closed while its unit idles and open with `GATE_OPEN` |
