@@ -40,6 +40,56 @@ proc unbuffered_ports {} {
 }
 
 # Count the router's violations
+# Repair hold on the branches behind some input ports only
+# Every cell, and every net but those driven by the cells that the named
+# ports meet (their port buffers), is held for the repair, so that the
+# added delay stays off the paths that those ports' registers share with
+# other inputs. Returns the names of the nets left open.
+proc repair_port_branch_hold {patterns margin} {
+    set block [ord::get_db_block]
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    set open_nets {}
+    foreach bterm [$block getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    dict set open_nets [[$output getNet] getName] 1
+                }
+            }
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch] && ![dict exists $open_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_timing -hold -hold_margin $margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    return [dict keys $open_nets]
+}
+
 proc router_violations {drc_report} {
     set report [open $drc_report]
     set violations [regexp -all -line {^violation type:} [read $report]]
@@ -153,9 +203,46 @@ puts "eco: $kept port nets kept"
 # valid's select, which cost them 11 ps of setup after rerouting.
 puts "eco: repair setup"
 repair_timing -setup -setup_margin 15
+# The ingress data inputs' hold is repaired first, on their own branches
+# between each port buffer and its ingress register's data mux, with
+# ECO_INGRESS_HOLD_MARGIN, and those branches are then held while the rest is
+# repaired. Their hold counts from a reference register that the layout,
+# sign-off and the flat session each pick near their own mean clock arrival;
+# in run 121 the flat session read these paths 11.4 ps tighter than
+# sign-off. On the branch the buffers leave alone the ingress valid's
+# select, which shares each ingress register's data pin and limits its
+# setup; in run 122 the repair left free put further buffers on branches
+# already repaired and took their setup to +7.1 ps.
+set held_ingress {}
+if {[info exists ::env(ECO_INGRESS_HOLD_MARGIN)]} {
+    puts "eco: repair the ingress data inputs' hold"
+    set nets_before {}
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] 1
+    }
+    set ingress_nets [repair_port_branch_hold {s_axis_tdata*} $::env(ECO_INGRESS_HOLD_MARGIN)]
+    puts "eco: [llength $ingress_nets] ingress data nets open to the repair"
+    # Hold the branches with the nets that the repair added to them
+    foreach name $ingress_nets {
+        dict unset nets_before $name
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $nets_before [$net getName]]} {
+            continue
+        }
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_ingress $net
+        }
+    }
+    puts "eco: [llength $held_ingress] ingress data branch nets held"
+}
 puts "eco: repair hold"
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 16}]
 repair_timing -hold -hold_margin $hold_margin
+foreach net $held_ingress {
+    $net setDoNotTouch 0
+}
 puts [format "eco: setup %.1f ps, hold %.1f ps before routing" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize and reroute the changed nets
@@ -212,45 +299,10 @@ report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_sh
 # functional hold, at -0.5 ps on an ingress register. Opening every input
 # let the repair pad the ingress valid, which selects every ingress
 # register, and cost 84 ps of functional setup.
-set held_cells {}
-foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-    }
-}
-set scan_nets {}
-foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]] && ![string match s_axis_tdata* [$bterm getName]]} {
-        continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                dict set scan_nets [[$output getNet] getName] 1
-            }
-        }
-    }
-}
-set held {}
-foreach net [$block getNets] {
-    if {![$net isDoNotTouch] && ![dict exists $scan_nets [$net getName]]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-puts "eco: [dict size $scan_nets] scan and ingress data nets open to the shift repair"
-
-# Repair hold in the shift mode
 puts "eco: repair shift hold"
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
-foreach net $held {
-    $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
+set opened [repair_port_branch_hold {scan_in* s_axis_tdata*} 10]
+puts "eco: [llength $opened] scan and ingress data nets open to the shift repair"
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt

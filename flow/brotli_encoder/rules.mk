@@ -96,7 +96,7 @@ $(TOP)-route: $(TOP_BUILD)/5_route.odb
 
 # Timing ECO on the routed top
 # The functional repair comes first, then the shift mode's hold repair.
-$(eval $(call top_stage,6_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_route.odb $(TOP_CONSTRAINTS)/shift.sdc flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/5_route.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" SHIFT_SDC=$(TOP_CONSTRAINTS)/shift.sdc $(if $(TOP_ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))))
+$(eval $(call top_stage,6_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_route.odb $(TOP_CONSTRAINTS)/shift.sdc flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/5_route.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" SHIFT_SDC=$(TOP_CONSTRAINTS)/shift.sdc $(if $(TOP_ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)) $(if $(TOP_ECO_INGRESS_HOLD_MARGIN),ECO_INGRESS_HOLD_MARGIN=$(TOP_ECO_INGRESS_HOLD_MARGIN))))
 
 $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.odb
 
