@@ -211,8 +211,8 @@ repair_timing -setup -setup_margin 15
 # in run 121 the flat session read these paths 11.4 ps tighter than
 # sign-off. On the branch the buffers leave alone the ingress valid's
 # select, which shares each ingress register's data pin and limits its
-# setup; in run 122 the repair left free put further buffers on branches
-# already repaired and took their setup to +7.1 ps.
+# setup; in a first form of run 122 the repair left free put further
+# buffers on branches already repaired and took their setup to +7.1 ps.
 set held_ingress {}
 if {[info exists ::env(ECO_INGRESS_HOLD_MARGIN)]} {
     puts "eco: repair the ingress data inputs' hold"

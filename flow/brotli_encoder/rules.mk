@@ -36,6 +36,13 @@ TOP_FAST_LIBERTY := $(foreach vt,$(TOP_VT),$(call cell_liberty,FF,$(vt))) \
 TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
 TOP_SCAN_SKIP := *reset_sync* *mbist_sync*
 TOP_PLACE_DENSITY ?= 0.65
+# The clock stage puts each staging bank's clock gate beside its bank
+# (TOP_BANK_GATES=band keeps them in the engine port bands, as in release
+# 1.0), and the ECO repairs the ingress data inputs' hold on their own
+# branches with an 18 ps margin (empty: off, as in release 1.0); runs 120 to
+# 124.
+TOP_BANK_GATES ?= beside
+TOP_ECO_INGRESS_HOLD_MARGIN ?= 18
 TOP_LAYOUT_ENV = FLOW_DIR=$(TOP_FLOW) COMMON_DIR=flow/common RESULTS=$(TOP_BUILD) \
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TOP_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	LIBERTY="$(TOP_LAYOUT_LIBERTY)" DONT_USE="$(TOP_LAYOUT_DONT_USE)" \
