@@ -301,9 +301,9 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
        top's drop at each engine's pins to the engine's drop at every clock
        cell and holds the sum to 1.6%
      - ``make clock-ir`` on the whole runs
-     - Pass. 1.405% at the worst clock cell, a staging bank's clock gate,
-       against 1.6%; the top drops 0.49% to 0.54% at the engines' pins (runs
-       108 and 109)
+     - Pass. 1.369% at the worst clock cell, a leaf buffer of the top's
+       tree, against 1.6%; the top drops 0.49% to 0.56% at the engines' pins
+       (runs 123 and 124; release 1.0: 1.405% at a staging bank's clock gate)
    * - P6
      - The engine's ``clk`` pin stands in channel 2, the channel with most
        pins, and the longest clock arm is only 5% shorter
@@ -311,15 +311,12 @@ RTL freeze" (P1 to P9), worked before the new floorplan was built.
      - The pin stays in the channel nearest the middle; the budgets are
        judged on the built trees
      - Clock latencies at both levels, flat insertion and skew
-     - Pass on the limits: flat insertion 456.2 ps against 650 ps and flat
-       skew 114.9 ps against 120 ps (runs 108 and 109, and release 1.0),
-       4.9 ps over the 110 ps aimed at; balancing each staging bank's clock
-       on its own gave 102.6 ps (run 114) but failed IR at the clustered
-       bank clock gates (run 116), so it is not in the release. With each
-       bank's clock gate beside its bank, the trials of runs 120 and 121
-       gave 94.3 ps and 94.2 ps, but run 120 missed the setup aim and
-       run 121 fails flat hold by 0.4 ps at two ingress inputs; neither had
-       a whole run
+     - Pass, aims included: flat insertion 463.0 ps against 650 ps and
+       flat skew 94.3 ps against 120 ps and the 110 ps aimed at (runs 123
+       and 124), with each staging bank's clock gate beside its bank and
+       the ingress data inputs' hold repaired on their own branches.
+       Release 1.0 had 114.9 ps (runs 108, 109 and 118); the attempts
+       between are in runs 114, 116, 120 and 121
    * - P7
      - The 12 um packer strip has about 918 um2 of rows for the packer, lane
        5's 332 escapes and denser straps

@@ -102,8 +102,9 @@ with one moved 50 um vertically.
 Power and IR drop
 -----------------
 
-Figures of release 1.0 (runs 112 and 118, record
-``runs/112_release_1_0.rst``), at SS, 0.63 V, 100 C.
+Figures of main's build (runs 123 and 124, record
+``runs/122_ingress_hold_branches.rst``; release 1.0's, runs 112 and 118,
+are in ``runs/112_release_1_0.rst``), at SS, 0.63 V, 100 C.
 The SRAMs' power comes from typical-only Liberty, so these are estimates.
 
 .. list-table::
@@ -115,10 +116,10 @@ The SRAMs' power comes from typical-only Liberty, so these are estimates.
      - Run
    * - Engine, virus window
      - 99.5 mW
-     - 112
+     - 123
    * - Block, virus window, with the four engines' runs
-     - 492.1 mW
-     - 118
+     - 492.4 mW
+     - 124
    * - Engine, sustained run, earlier engine floorplan
      - 45.0 mW
      - 042
@@ -140,23 +141,23 @@ Your package and grid above the bumps must not add to it.
    * - Drop, each rail
      - Limit, virus power
      - At 1.25 times
-     - Release 1.0, virus power
+     - Main's build, virus power
    * - Top, from the bumps
      - 1.60%
      - 2.0%
-     - VDD 1.405%, VSS 1.249% (run 118)
+     - VDD 1.369%, VSS 1.244% (run 124)
    * - Engine, from the top's M7 landings
      - 0.80%
      - 1.0%
-     - VDD 0.680%, VSS 0.653% (run 112)
+     - VDD 0.680%, VSS 0.653% (run 123)
    * - Top, at the engines' pins
      - in the top's 1.60%
      - in the top's 2.0%
-     - VDD 0.487% to 0.507%, VSS 0.488% to 0.535%
+     - VDD 0.486% to 0.550%, VSS 0.488% to 0.558%
    * - Clock cells, both levels added
      - 1.6%
      - 2.0%
-     - 1.405% at a staging bank's clock gate, 1.756% at 1.25 times
+     - 1.369% at a leaf buffer of the top's tree, 1.711% at 1.25 times
 
 The drop maps of each rail at both levels, at 1 and 1.25 times the virus
 power, are among the hand-off files.
@@ -177,16 +178,16 @@ pins.
    :widths: 50 25 25
 
    * - At SS with 5% OCV, both levels flat
-     - Release 1.0
+     - Main's build (run 124)
      - Limit
    * - ``clk`` insertion, to the latest clock pin
-     - 456.2 ps
+     - 463.0 ps
      - 650 ps
    * - ``axil_clk`` insertion
-     - 463.9 ps
+     - 466.0 ps
      - 650 ps
    * - Skew between clock pins of flops, latches and SRAMs
-     - 114.9 ps (aim 110 ps)
+     - 94.3 ps (aim 110 ps; release 1.0: 114.9 ps)
      - 120 ps
 
 The port budgets count from the mean clock arrival at the block's

@@ -72,3 +72,7 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 119,brotli_encoder,40023,signoff-release,15.2,0.0,17.9,n/a,0,0,415.1 x 540.3,76.3,76418,n/a,n/a,112_release_1_0.rst
 120,brotli_encoder,40023,eco-trial,5.4,0.0,15.1,n/a,0,0,415.1 x 540.3,76.3,78158,10215.5,14.6,120_bank_gates_beside_banks.rst
 121,brotli_encoder,40023,eco-trial,15.2,0.0,10.2,n/a,0,0,415.1 x 540.3,76.3,77409,10155.0,14.7,120_bank_gates_beside_banks.rst
+122,brotli_encoder,40023,eco-trial,16.4,0.0,17.4,n/a,0,0,415.1 x 540.3,76.3,78404,10232.7,14.5,122_ingress_hold_branches.rst
+123,brotli_engine,42575,signoff,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,122_ingress_hold_branches.rst
+124,brotli_encoder,40023,signoff,12.0,0.0,17.3,n/a,0,0,415.1 x 540.3,76.3,78409,10233.1,14.5,122_ingress_hold_branches.rst
+125,brotli_engine,42575,signoff-release,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,122_ingress_hold_branches.rst

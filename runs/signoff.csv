@@ -3,20 +3,20 @@ brotli_encoder,bench_command_slots,2775
 brotli_encoder,bench_encode_cycles,2728
 brotli_encoder,bench_virus_from_ns,252
 brotli_encoder,bench_virus_to_ns,461
-brotli_encoder,cell_area_um2,10016.6
+brotli_encoder,cell_area_um2,10233.1
 brotli_encoder,core_area_um2,224265
 brotli_encoder,die_area_um2,226333
 brotli_encoder,encode_rate,0.983063
 brotli_encoder,excepted_endpoints,322
 brotli_encoder,exceptions,22
-brotli_encoder,hold_slack_ns,0.017867
-brotli_encoder,max_delays_ns,12.982
+brotli_encoder,hold_slack_ns,0.017271
+brotli_encoder,max_delays_ns,12.9883
 brotli_encoder,period_ns,0.714
-brotli_encoder,power_mw,492.128
-brotli_encoder,setup_slack_ns,0.015204
+brotli_encoder,power_mw,492.432
+brotli_encoder,setup_slack_ns,0.012035
 brotli_encoder,synth_cells,40023
 brotli_encoder,timed_endpoints,66676
-brotli_encoder,wire_length_um,1.40934e+06
+brotli_encoder,wire_length_um,1.40576e+06
 brotli_engine,bench_command_slots,2775
 brotli_engine,bench_encode_cycles,2728
 brotli_engine,bench_virus_from_ns,252

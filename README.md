@@ -12,7 +12,7 @@ context-modeled codes from per-lane SRAMs.
 AXI4-Lite at half the core clock configures the block.
 The chip carries two such blocks.
 
-![The top level after placement (release 1.0, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
+![The top level after placement (release 1.0, whose placement main's build keeps, drawn by make pictures): engines 3 to 0 from south to north, each engine's four staging banks in the east strip](doc/images/top_place.png)
 
 **Release 1.0** is the commit tagged `v1.0`; its design files
 are those of commit 1b78b58.
@@ -28,10 +28,23 @@ The engines start at the specification's 62% utilization (die 281.6 x
 226,333 um2), inside the outline goals of 35,000 and 235,000 um2.
 `signoff/pending` is empty.
 The RTL is frozen (see the plan, section "RTL freeze").
-Commits after `v1.0` add two settings of the top's clock stage and ECO for
-the skew trials of runs 120 and 121 (below); without them, the flow writes
-databases byte-identical to the release's, so `make signoff` still builds
-release 1.0's design.
+
+**Main after release 1.0** changes only the top's clock stage and ECO, for
+the flat clock skew aim of 110 ps (record
+`runs/122_ingress_hold_branches.rst`): each staging bank's clock gate
+stands beside its bank, and the ECO repairs the ingress data inputs' hold
+on their own branches.
+One `make signoff TOP_BANK_GATES=beside TOP_ECO_INGRESS_HOLD_MARGIN=18
+SIGNOFF_RECORD=--record` on a clean clone of commit 3c71e7b, with an empty
+home and build folder, gave SIGNOFF PASS for the engine (run 123) and the
+top (run 124), and the project's checks passed on its outputs, flat skew
+94.3 ps.
+Commit 17cba34 makes these settings the defaults; on a copy of the
+trial build its ECO wrote a database byte-identical to the flagged one.
+In that build folder `signoff run --release` passed for the engine (run
+125); the top's release run (126) had not ended when this was written, so
+release 1.0 stays the release. `make signoff TOP_BANK_GATES=band
+TOP_ECO_INGRESS_HOLD_MARGIN=` builds release 1.0's design.
 
 To rebuild the hand-off views, run `make signoff` on a clean checkout (about
 3 hours on 8 threads; it ends with `make handoff` and `make liberty-flat`),
@@ -40,29 +53,21 @@ and `manifest.tsv` land in `build/handoff`.
 
 Open, and where the release falls short of the aims:
 
-- Flat clock skew, 114.9 ps against the limit of 120 ps and the aim of
-  110 ps. Three attempts are recorded, none yet in a whole run that
-  passes:
+- Flat clock skew is 114.9 ps in release 1.0, against the limit of 120 ps
+  and the aim of 110 ps; main's build meets the aim at 94.3 ps (runs 123
+  and 124). Four attempts are recorded:
   1. Delay buffers in front of each staging bank's clock gate: 102.6 ps
      (run 114), but the whole run failed IR, VSS 1.657% against 1.60%,
      beside eight bank clock gates that the placement had put together
      (run 116); taken back.
-  2. Each bank's clock gate beside its bank and each leaf of the bank
-     tree balanced on its own (`make ... TOP_BANK_GATES=beside`): 94.3 ps,
-     but sign-off setup fell to +7.3 ps, under the +10 ps aim, on ingress
-     registers that the ECO's hold repair had padded (run 120).
-  3. The same with the ECO's functional hold margin at 10 ps
-     (`TOP_ECO_HOLD_MARGIN=10`): 94.2 ps, sign-off setup +10.9 ps and hold
-     +11.0 ps (functional) and +10.8 ps (shift) at FF, IR 1.35% and 1.21%
-     against 1.60% (run 121), but `make flat-timing` fails it, hold -0.4 ps
-     at FF on two ingress data inputs.
-  What limits it now is the ingress data's window of about 24 ps between
-  setup, through the ingress valid's select, and hold, which the flat
-  session reads about 11 ps tighter than sign-off; why the bank change
-  took 10 ps from the ingress inputs' hold before the ECO was not found.
-  Runs 120 and 121 are trials on the release build with no whole run, so
-  the release keeps the default settings. Record
-  `runs/120_bank_gates_beside_banks.rst`.
+  2. Each bank's clock gate beside its bank: 94.3 ps, but sign-off setup
+     fell to +7.3 ps on ingress registers that the ECO's hold repair had
+     padded (run 120).
+  3. The same with the ECO's hold margin at 10 ps: 94.2 ps, but the flat
+     timing failed hold by 0.4 ps on two ingress data inputs (run 121).
+  4. The same with the ingress data inputs' hold repaired on their own
+     branches: 94.3 ps, setup +12.0 ps at sign-off and +18.6 ps flat, hold
+     +17.3 ps at sign-off and +8.0 ps flat (runs 122 to 124).
 - `GATE_OPEN` does not reach each engine's switch-code and row clock gates
   (see `tb/README.rst`), so the virus runs with those two gates not held
   open; the RTL is frozen.
@@ -75,34 +80,36 @@ Open, and where the release falls short of the aims:
 - SRAM timing and power come from typical-only Liberty, so every figure
   through an SRAM, the power and the IR drop are estimates.
 
-![Top VDD drop at the virus power (release 1.0, run 118, drawn by make ir-maps)](doc/images/ir_top_vdd.png)
+![Top VDD drop at the virus power (main's build, run 124, drawn by make ir-maps)](doc/images/ir_top_vdd.png)
 
 ## Targets and results
 
-Figures are from release 1.0: runs 112 (engine) and 118 (top) of the
-design of commit 1b78b58, and the project's checks on their outputs,
-unless stated.
+Figures are from main's build: runs 123 (engine) and 124 (top), one
+`make signoff` of commit 3c71e7b with the settings that are now the
+defaults, and the project's checks on its outputs, unless stated.
+The engine's figures equal release 1.0's (run 112); the top's release
+figures are in `runs/112_release_1_0.rst`.
 
 | Target | Specification | Aim | Measured | Run |
 | --- | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | setup +10 ps | engine +28.8 ps; top +15.2 ps in the functional and memory BIST modes; flat +15.2 ps | 112, 118, `make flat-timing` |
-| Hold, SS and FF | 10 ps uncertainty | +5 ps | engine +8.0 ps; top +18.4 ps (functional), +17.9 ps (shift); flat +8.0 ps at FF, in every mode | 112, 118, `make flat-timing` |
-| Engine utilization at start | 62% | | 62.1% (67.8% placed) | 112, `make brotli_engine-check` |
-| Engine die | at most 35,000 um2 | | 34,513 um2 (281.6 x 122.6 um) | 112 |
-| Top die | at most 235,000 um2, 1.3:1 portrait | | 226,333 um2 (417.3 x 542.4 um, 1.300) | 118 |
-| Cells, engine | 67,000 planned (134,000 ceiling) | | 42,575 synthesized, 53,562 placed | 112 |
-| Cells, top's own | 30,000 planned (60,000 ceiling) | | 40,023 synthesized, 76,418 placed | 118 |
-| SRAMs | 88 | | 88 (18 an engine at six lanes, 16 banks) | 112, 118 |
-| SLVT share | at most 35% at each level and together | | engine 5.32%, top 13.53%, both levels 7.48% | `make slvt-share` |
+| Clock, SS 0.63 V 100 C with 5% OCV | 714 ps | setup +10 ps | engine +28.8 ps; top +12.0 ps in the functional and memory BIST modes (release 1.0: +15.2 ps); flat +18.6 ps | 123, 124, `make flat-timing` |
+| Hold, SS and FF | 10 ps uncertainty | +5 ps | engine +8.0 ps; top +17.3 ps (functional), +17.3 ps (shift); flat +8.0 ps at FF, in every mode | 123, 124, `make flat-timing` |
+| Engine utilization at start | 62% | | 62.1% (67.8% placed) | 123, `make brotli_engine-check` |
+| Engine die | at most 35,000 um2 | | 34,513 um2 (281.6 x 122.6 um) | 123 |
+| Top die | at most 235,000 um2, 1.3:1 portrait | | 226,333 um2 (417.3 x 542.4 um, 1.300) | 124 |
+| Cells, engine | 67,000 planned (134,000 ceiling) | | 42,575 synthesized, 53,562 placed | 123 |
+| Cells, top's own | 30,000 planned (60,000 ceiling) | | 40,023 synthesized, 78,409 placed | 124 |
+| SRAMs | 88 | | 88 (18 an engine at six lanes, 16 banks) | 123, 124 |
+| SLVT share | at most 35% at each level and together | | engine 5.32%, top 14.53%, both levels 7.79% | `make slvt-share` |
 | Scan chains | at most 800 flops | | engine 16 of at most 641; top 11 on clk and 1 of 81 on axil_clk; every chain shifts in simulation on the routed netlists | `make scan-shift` |
 | Throughput N/M | at most 1.0 | | 2,728 / 2,775 = 0.983 | bench `test=workload,seed=9` |
-| Clock insertion, flat | 650 ps | | 456.2 ps on clk, 463.9 ps on axil_clk | `make flat-clocks` |
-| Clock skew, flat | 120 ps | 110 ps | 114.9 ps between flop, latch and SRAM clock pins, 4.9 ps over the aim, from an engine 1 packer flop to a staging bank SRAM (176.0 ps with clock gates counted, for information); 94.2 ps in the trial of run 121 with the bank clock gates beside their banks, which fails flat hold by 0.4 ps and had no whole run | `make flat-clocks` |
-| Static IR drop at the virus power | 1.60% top, 0.80% engine, 1.6% at clock cells | 5% under each | engine 0.680% (VDD) and 0.653% (VSS) fed at the landings; top 1.405% (VDD) and 1.249% (VSS) from the bumps, with the engines' power; both levels added at every clock cell 1.405% at worst (a bank clock gate), 1.756% at 1.25 times the virus power against 2%; the top drops 0.49% to 0.54% at the engines' pins; maps in `doc/images` | 112, 118, `make clock-ir` |
-| Power at the virus window | more than the sustained run | | engine 99.5 mW; top 492.1 mW with the four engines' runs (SRAMs from Liberty, estimates) | 112, 118 |
-| DRC and LVS | no error beyond a stock block's | | engine and top clean (the top's DRC on the 462 windows that found run 109's M4.S.2 markers, now cleared) | 112, 118 |
-| Memory BIST | passes on the final netlists | | gate-level simulation with BIST passes at both levels | 112, 118 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | 112, 118 |
+| Clock insertion, flat | 650 ps | | 463.0 ps on clk, 466.0 ps on axil_clk | `make flat-clocks` |
+| Clock skew, flat | 120 ps | 110 ps | 94.3 ps between flop, latch and SRAM clock pins, from an ingress register to engine 0's input register (176.0 ps with clock gates counted, for information); release 1.0: 114.9 ps | `make flat-clocks` |
+| Static IR drop at the virus power | 1.60% top, 0.80% engine, 1.6% at clock cells | 5% under each | engine 0.680% (VDD) and 0.653% (VSS) fed at the landings; top 1.369% (VDD) and 1.244% (VSS) from the bumps, with the engines' power; both levels added at every clock cell 1.369% at worst (a leaf buffer of the top's tree), 1.711% at 1.25 times the virus power against 2%; the top drops 0.49% to 0.56% at the engines' pins; maps in `doc/images` | 123, 124, `make clock-ir` |
+| Power at the virus window | more than the sustained run | | engine 99.5 mW; top 492.4 mW with the four engines' runs (SRAMs from Liberty, estimates) | 123, 124 |
+| DRC and LVS | no error beyond a stock block's | | engine and top clean (the top's DRC on the 462 windows that found run 109's M4.S.2 markers, now cleared) | 123, 124 |
+| Memory BIST | passes on the final netlists | | gate-level simulation with BIST passes at both levels | 123, 124 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | 123, 124 |
 
 ## Using the repository
 
@@ -112,7 +119,7 @@ unless stated.
 | `make brotli_engine-route` | Engine from synthesis through detailed routing |
 | `make brotli_encoder-route` | Top level through detailed routing (builds the engine's views first) |
 | `make brotli_encoder-eco` | The timing ECO on the routed top |
-| `make signoff TOP_BANK_GATES=beside TOP_ECO_HOLD_MARGIN=10` | The same, with the top's bank clock gates beside their banks and the ECO's hold margin at 10 ps (the settings of run 121, which fail flat hold by 0.4 ps and are not signed off) |
+| `make signoff TOP_BANK_GATES=band TOP_ECO_INGRESS_HOLD_MARGIN=` | `make signoff` with release 1.0's top clock stage and ECO: the bank clock gates in the engine port bands and no separate ingress data hold repair (on a copy of the release build these settings wrote a clock and ECO database byte-identical to the release's) |
 | `make length-codes` | The length code unit test over every 16-bit value |
 | `make handoff` | Both levels' GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC and drop maps at 1 and 1.25 times the virus power, with a manifest, in `build/handoff` (needs the sign-off outputs) |
 | `make clock-gates` | The gate bench: every clock gate closed while its unit idles and open with `GATE_OPEN` |
