@@ -115,7 +115,7 @@ figures are in `runs/112_release_1_0.rst`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, the gate bench, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (33 minutes on a clean clone of commit 7b7bad1, whose design files are the release's, 38 minutes on 93e6e58 and 32 minutes on 5b1a481, each with an empty home folder and beside sign-off runs; its two scan runs on a wrong chain list and on a tied scan input must fail, and do) |
+| `make ci` | The test command: the model's decode test, the length code unit test, the bench in four states, the gate bench, sign-off's lock, design, bench and mutants checks at both levels, both levels' flows through detailed routing and the top's ECO and GDS merge, their floorplan checks, equivalence proofs of the routed netlists, the scan shift simulation and `signoff run --early` on both placed layouts (33 minutes on a clean clone of commit 7b7bad1, whose design files are the release's, 38 minutes on 93e6e58, 32 minutes on 5b1a481 and 38 minutes on dd65b78, each with an empty home folder and beside sign-off runs; its two scan runs on a wrong chain list and on a tied scan input must fail, and do) |
 | `make brotli_engine-route` | Engine from synthesis through detailed routing |
 | `make brotli_encoder-route` | Top level through detailed routing (builds the engine's views first) |
 | `make brotli_encoder-eco` | The timing ECO on the routed top |
