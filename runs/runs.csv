@@ -76,3 +76,4 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 123,brotli_engine,42575,signoff,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,122_ingress_hold_branches.rst
 124,brotli_encoder,40023,signoff,12.0,0.0,17.3,n/a,0,0,415.1 x 540.3,76.3,78409,10233.1,14.5,122_ingress_hold_branches.rst
 125,brotli_engine,42575,signoff-release,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,122_ingress_hold_branches.rst
+126,brotli_encoder,40023,signoff-killed,n/a,n/a,n/a,n/a,n/a,n/a,415.1 x 540.3,n/a,n/a,n/a,n/a,122_ingress_hold_branches.rst

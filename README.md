@@ -42,8 +42,9 @@ top (run 124), and the project's checks passed on its outputs, flat skew
 Commit 17cba34 makes these settings the defaults; on a copy of the
 trial build its ECO wrote a database byte-identical to the flagged one.
 In that build folder `signoff run --release` passed for the engine (run
-125); the top's release run (126) had not ended when this was written, so
-release 1.0 stays the release. `make signoff TOP_BANK_GATES=band
+125); the kernel ended the top's release run (126) out of memory after 4
+minutes, beside the flat checks of the same build, and it was not run
+again, so release 1.0 stays the release. `make signoff TOP_BANK_GATES=band
 TOP_ECO_INGRESS_HOLD_MARGIN=` builds release 1.0's design.
 
 To rebuild the hand-off views, run `make signoff` on a clean checkout (about
