@@ -216,7 +216,7 @@ Runs 125 and 126 are ``signoff run --release`` at both levels in the
 build folder of runs 123 and 124, with the renewed record:
 
 - run 125, engine: SIGNOFF PASS (28 passed, the record compared);
-- run 126, top: the kernel ended it out of memory after 4 minutes (5
+- run 126, top: the kernel ended it out of memory after 4 minutes (6
   checks had passed), while the whole run's two flat timing sessions and
   run 125 ran beside it; it was not run again in this session, so the top
   of main's build has no release run.
