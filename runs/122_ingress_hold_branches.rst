@@ -195,7 +195,7 @@ failed, as they must), the bench in four states and the gate bench, then:
 - The flat checks, SLVT share and clock-cell IR give run 122's figures;
   the drop maps give 1.711% (VDD) and 1.555% (VSS) at 1.25 times the
   virus power, against 2.0%.
-- ``make handoff`` wrote 39 manifest rows, and ``make liberty-flat``
+- ``make handoff`` wrote 33 files with ``manifest.tsv``, and ``make liberty-flat``
   passed at SS, FF and TT (0 of 2,346 slacks outside 5 ps optimistic or
   10 ps pessimistic).
 
