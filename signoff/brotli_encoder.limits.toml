@@ -90,7 +90,8 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 # sustained throughput: cycles from each meta-block's first command to its last, against the sum of
-# max(1, ceil(n/LANES)) over the same commands plus one for each further block switch in a word
+# max(1, ceil(n/LANES)) over the same commands, n being a command's inserted literals, whatever
+# block switches land between its lanes (requirements, Function)
 [[goal]]
 figure = "encode_rate"
 value = "bench_encode_cycles / bench_command_slots"
