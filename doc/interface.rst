@@ -98,7 +98,8 @@ Ports
    * - ``test_mode``
      - in
      - static
-     - Test mode: clock gates pass the clock
+     - Test mode: clock gates pass the clock. Hold at 0 except in scan
+       shift. The output is not specified while it is 1
    * - ``scan_en``
      - in
      - static
@@ -366,8 +367,9 @@ The runs of a command add up to its insert length.
        ``distance`` is 0
    * - 62:41
      - ``distance``
-     - Copy distance, 1 to 4,194,288; 0 for the last command of a meta-block
-       that ends after its insert
+     - Copy distance, 1 to 4,194,288 and at most the number of bytes of the
+       stream before the copy, or 0 for the last command of a meta-block that
+       ends after its insert. The block codes no static dictionary reference
    * - 70:63
      - ``byte1``
      - The byte just before the insert
@@ -426,7 +428,8 @@ The match finder places the switches where the decoder's block counts run out,
 and the engine emits them where the words place them.
 It checks none of this.
 A literal switch whose ``literal_switch_at`` is not within the run emits no
-bits but still changes the literal block type.
+bits but still changes the literal block type and moves the last and
+second-last types as an emitted switch does.
 A distance switch in the word of a command that emits no distance code emits
 no bits and leaves the distance block type unchanged.
 Words that break these rules (runs that do not add up to the insert, a
@@ -505,8 +508,9 @@ Limits and errors
    * - More than 131,072 output bits, header included
      - The first 131,072 bits are kept and the rest is dropped. Error bit 3
    * - ``s_axis_tlast`` on a beat other than beat 320 + H
-     - The meta-block's output is empty. Beats after 320 + H are taken and
-       dropped up to ``s_axis_tlast``. Error bit 0
+     - The meta-block's output is empty, and it encodes no command word.
+       Beats after 320 + H are taken and dropped up to ``s_axis_tlast``.
+       Error bit 0
 
 Each such meta-block still takes its place in the order queue and completes,
 and the next one is encoded normally.
@@ -554,7 +558,9 @@ Registers
 Addresses are byte addresses; every register is 32 bits wide, and bits not
 listed read 0.
 Writes honour ``s_axil_wstrb``.
-An address that the table does not list answers SLVERR.
+An address that the table does not list answers SLVERR, and a read of one
+returns 0.
+A write to an RO register answers OKAY and changes nothing.
 When a write and a read arrive in the same cycle, the write is served first.
 
 .. list-table::
@@ -575,7 +581,8 @@ When a write and a read arrive in the same cycle, the write is served first.
      - ``CONTROL``
      - RW
      - axil_clk
-     - Bit 0 ``GATE_OPEN``: every clock gate passes the clock. Reset 0
+     - Bit 0 ``GATE_OPEN``: every clock gate passes the clock, except each
+       engine's switch-code and row gates. Reset 0
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -586,7 +593,8 @@ When a write and a read arrive in the same cycle, the write is served first.
      - RO
      - clk
      - Bits 3:0 engine e is busy (holds a meta-block), bit 4 BIST done, bit 5
-       BIST failed, bits 10:8 meta-blocks in the order queue
+       BIST failed, bits 10:8 meta-blocks whose descriptor has been taken and
+       whose stitching has not begun
    * - 0x014
      - ``ERROR``
      - RW1C
@@ -598,7 +606,7 @@ When a write and a read arrive in the same cycle, the write is served first.
      - ``META_IN``
      - RO
      - clk
-     - Meta-blocks taken at the ingress, modulo 2^32
+     - Meta-blocks whose descriptor has been taken at the ingress, modulo 2^32
    * - 0x01C
      - ``META_OUT``
      - RO
@@ -644,8 +652,10 @@ A rising edge of ``mbist_en``, passed through a two-flop synchronizer, starts
 March C− on every memory of the block at once, at ``clk``.
 The march is ⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0), with words
 of all zeros and all ones, so each memory of 256 rows takes 2,560 cycles.
-``mbist_done`` rises within 3,000 ``clk`` cycles of the edge, and
-``mbist_fail`` and the fail registers then hold the result until ``mbist_en``
-falls, which clears them.
+``mbist_done`` rises within 3,000 ``clk`` cycles of the edge.
+``mbist_done``, ``mbist_fail``, ``STATUS`` bits 4 and 5 and the fail
+registers then hold the result until ``mbist_en`` falls, which clears them.
+A fall of ``mbist_en`` before ``mbist_done`` stops the march, and the next
+rising edge starts a new one.
 Raise ``mbist_en`` only while no meta-block is in the block.
 While it is high ``s_axis_tready`` is 0, and the memories' contents are lost.

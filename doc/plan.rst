@@ -155,6 +155,88 @@ The match finder knows the exact output size because it built the codes.
 A meta-block that breaks a limit is truncated, completes and raises an error
 bit, so the order queue never stops.
 
+Engine ports
+~~~~~~~~~~~~
+
+``brotli_engine`` is accepted with two to seven lanes, and a lane count that
+the top does not use can be verified only at the engine's own ports.
+Every port is synchronous to ``clk`` except ``test_mode`` and the scan ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Core clock
+   * - ``rst_n``
+     - in
+     - Reset, active low, synchronous. The engine registers it once more
+       before its logic uses it
+   * - ``in_valid``
+     - in
+     - A beat is present on ``in_first``, ``in_last``, ``in_end`` and
+       ``in_data``
+   * - ``in_first``
+     - in
+     - The beat is the descriptor
+   * - ``in_last``
+     - in
+     - The beat carried ``s_axis_tlast``
+   * - ``in_end``
+     - in
+     - The descriptor's ``s_axis_tuser``, read with ``in_first``
+   * - ``in_data[511:0]``
+     - in
+     - The beat
+   * - ``stage_we``, ``stage_addr[7:0]``, ``stage_wdata[511:0]``
+     - out
+     - Write of one 512-bit row across the engine's four banks, with bits
+       128k+127:128k in bank k
+   * - ``stage_done``
+     - out
+     - One cycle at the end of the meta-block, with ``stage_bits``,
+       ``stage_error`` and ``stage_end`` valid in it
+   * - ``stage_bits[17:0]``
+     - out
+     - Bits of the meta-block's output, header included, 0 to 131,072
+   * - ``stage_error[3:0]``
+     - out
+     - The meta-block's error bits, in the order of ``ERROR``
+   * - ``stage_end``
+     - out
+     - The meta-block ends its stream
+   * - ``stat_encode``
+     - out
+     - High in each cycle that N counts
+   * - ``cfg_gate_open``
+     - in
+     - ``GATE_OPEN``, which opens the clock gates of the engine's SRAMs
+   * - ``mbist_en``
+     - in
+     - The top's synchronized BIST enable. A rising edge starts the march,
+       and a fall stops it and clears the results
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - The march has finished, and at least one memory failed
+   * - ``mbist_fail_map[2*LANES+5:0]``
+     - out
+     - Memories that failed, in the order of the BIST fail bits
+   * - ``test_mode``
+     - in
+     - Test enable of every clock gate, not registered. Held at 0 except in
+       scan shift
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, in, out
+     - Scan shift enable and the engine's 16 chains, stitched in the layout
+       (the RTL ties ``scan_out`` low)
+
+The next meta-block's ``in_first`` may come at the earliest in the cycle
+after ``stage_done``.
+
 Memories
 --------
 
@@ -589,8 +671,9 @@ An engine has about 10,300 flops, which 16 chains of at most 650 hold.
 The top has about 8,300 flops on the ``clk`` tree and 81 on the ``axil_clk``
 tree, so it takes 11 chains on ``clk`` (at most 756 flops) and one on
 ``axil_clk``: 12 chains in the top and 76 at the top's pins.
-Clock gates are ICG cells with their test enable on ``test_mode``, and the
-``GATE_OPEN`` bit holds every gate open, which the power virus uses.
+Clock gates are ICG cells with their test enable on ``test_mode``.
+The ``GATE_OPEN`` bit holds every gate open except each engine's switch-code
+and row gates, and the power virus sets it.
 Memory BIST runs March C− on every SRAM at ``clk``, all at once, with one
 controller in each engine and one in the top.
 
