@@ -73,7 +73,6 @@
   "plusargs": [
    "+test=cases",
    "+test=random +seed=1",
-   "+test=random +seed=2",
    "+test=switches +seed=4",
    "+test=limits +seed=5",
    "+test=registers +seed=6",
@@ -82,6 +81,7 @@
    "+test=bist_fault +sram_fault_path=u_engine0 +sram_fault_bit=3 +fault_bits=3ffff",
    "+test=bist_fault +sram_fault_path=[0].u_ +sram_fault_bit=5 +fault_engines=f +fault_bits=1041 +fault_banks=1",
    "+test=workload +seed=9",
+   "+test=lane_switches +seed=12",
    "+test=virus +seed=10"
   ],
   "timescale": "1ns/1ps"

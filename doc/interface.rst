@@ -541,16 +541,25 @@ unchanged until it is taken.
 Throughput
 ----------
 
-An engine takes one command word and up to six of its literals (``LANES``) a
-cycle, so a word with a run of r literals takes max(1, ⌈r/6⌉) cycles and a
-command with an insert of n literals and no further switch takes
-max(1, ⌈n/6⌉).
+An engine takes one command and up to six of its literals (``LANES``) a
+cycle, so a command with an insert of n literals takes max(1, ⌈n/6⌉)
+cycles, wherever its block switches land between the lanes.
 Receiving takes one beat a cycle, 321 + H cycles a meta-block.
 The sustained rate counts N, the cycles from the first cycle of each
 meta-block's first command word to the last cycle of its last word, both
-included, and M, the sum over the same
-commands of max(1, ⌈n/LANES⌉) plus one for each switch word.
+included, and M, the sum over the same commands of max(1, ⌈n/LANES⌉).
+Switch words add nothing to M.
 N/M must not exceed 1.0.
+
+The present engine does not meet this rule.
+It takes one word a cycle, a command word or a switch word, with up to
+``LANES`` literals of that word's run, so a command takes the sum of
+max(1, ⌈r/LANES⌉) over the runs r of its words.
+That is one or more cycles above the rule when a switch word starts between
+two lanes, unless the lanes left empty fit into the command's last cycle, and
+when a command word with a run of 0 comes before a switch word.
+For example, an insert of 12 literals whose command word has a run of 7 and
+whose switch word has a run of 5 takes 3 cycles against 2.
 
 Registers
 ---------

@@ -86,8 +86,14 @@ only in the encode phase.
 Encode phase
 ~~~~~~~~~~~~
 
-Each cycle the engine takes one command word and up to ``LANES`` of its
-literals.
+The engine must take one command and up to ``LANES`` of its literals a
+cycle, so that an insert of n literals takes max(1, ⌈n/LANES⌉) cycles
+wherever its block switches land between the lanes.
+The present word scheduler takes one command word or switch word a cycle
+instead, with up to ``LANES`` literals of that word's run, so a switch word
+that starts between two lanes can cost a cycle that the rule does not allow
+(Interface, section Throughput).
+The miss stands in the sign-off pending list.
 The command unit keeps the block-switch state of the three categories and the
 four-entry distance cache, codes the insert and copy lengths, and reads the
 insert-and-copy and distance codes.
@@ -134,7 +140,7 @@ Rates
      - 1 descriptor, H header, 64 side-table and 256 table beats
    * - Encode, 342 cycles at 2,048 literals
      - ⌈2,048/6⌉ = 342 for six lanes kept busy; up to about 600 with short
-       inserts and further switches
+       inserts
    * - Stitch, at most 256 cycles
      - 131,072 bits in 512-bit rows
    * - One meta-block about every 330 cycles

@@ -88,6 +88,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Throughput of the lane switch run, recorded without a bound
+[[goal]]
+figure = "lane_switch_rate"
+value = "bench_lane_switch_cycles / bench_lane_switch_slots"
+
 # Power window over the virus run
 [power]
 workload = "test=virus,seed=10"

@@ -755,26 +755,28 @@ module brotli_encoder_tb;
     bit sent;
     bit [31:0] data;
     count = 6;
-    egress_ready_percent = $urandom_range(80, 40);
-    ingress_gap_percent = $urandom_range(25, 5);
     write_register(IRQ_ENABLE, 32'hF);
-    note($sformatf("%0d meta-blocks, egress ready %0d%%, ingress gaps %0d%%", count, egress_ready_percent,
-                   ingress_gap_percent));
-    fork
-      for (int i = 0; i < count; i++) begin
-        meta_block_stimulus stimulus;
-        stimulus = random_meta_block(i == count - 1 || $urandom_range(2, 0) == 0);
-        send_stimulus(stimulus, sent);
-      end
-      for (int i = 0; i < 12; i++) begin
-        repeat (150) @(posedge axil_clk);
-        read_register(META_IN, data);
-        if (data > meta_blocks_sent + 1) fail($sformatf("META_IN reads %0d after %0d meta-blocks", data, meta_blocks_sent));
-        if (axil_irq !== 1'b0) fail("axil_irq is set with no error");
-      end
-    join
-    wait_for_drain(20000);
-    check_registers_after_traffic();
+    for (int round = 0; round < 2; round++) begin
+      egress_ready_percent = $urandom_range(80, 40);
+      ingress_gap_percent = $urandom_range(25, 5);
+      note($sformatf("round %0d: %0d meta-blocks, egress ready %0d%%, ingress gaps %0d%%", round, count,
+                     egress_ready_percent, ingress_gap_percent));
+      fork
+        for (int i = 0; i < count; i++) begin
+          meta_block_stimulus stimulus;
+          stimulus = random_meta_block(i == count - 1 || $urandom_range(2, 0) == 0);
+          send_stimulus(stimulus, sent);
+        end
+        for (int i = 0; i < 12; i++) begin
+          repeat (150) @(posedge axil_clk);
+          read_register(META_IN, data);
+          if (data > meta_blocks_sent + 1) fail($sformatf("META_IN reads %0d after %0d meta-blocks", data, meta_blocks_sent));
+          if (axil_irq !== 1'b0) fail("axil_irq is set with no error");
+        end
+      join
+      wait_for_drain(20000);
+      check_registers_after_traffic();
+    end
   endtask
 
   // Commands that each fill one cycle with the longest pieces the interface allows
@@ -1520,12 +1522,25 @@ module brotli_encoder_tb;
       int insert;
       int positions[$];
       int room;
+      bit between_lanes;
       room = (LITERAL_LIMIT - stimulus.literal_count) / LANES;
       if (room == 0) break;
       insert = LANES * ((room < 4) ? room : $urandom_range(4, 1));
+
+      // Every fourth command of the sustained mix has two or three literal switches off the lane boundaries
+      between_lanes = !virus && stimulus.command_count % 4 == 3 && room >= 2 && stimulus.words.size() + 3 <= WORD_LIMIT;
+      if (between_lanes && insert < 2 * LANES) insert = 2 * LANES;
+
       if (virus) begin
         if (stimulus.words.size() + insert / LANES > WORD_LIMIT) insert = LANES * (WORD_LIMIT - stimulus.words.size());
         for (int p = 0; p < insert; p += LANES) positions.push_back(p + ((p == 0) ? $urandom_range(LANES - 1, 0) : 0));
+      end else if (between_lanes) begin
+        positions.push_back($urandom_range(LANES - 1, 1));
+        for (int further = $urandom_range(2, 1); further > 0 && positions[$] < insert - 1; further--) begin
+          int position;
+          do position = $urandom_range(insert - 1, positions[$] + 1); while (position % LANES == 0);
+          positions.push_back(position);
+        end
       end else if ($urandom_range(9, 0) == 0 && stimulus.words.size() + 2 < WORD_LIMIT) begin
         positions.push_back($urandom_range(LANES - 1, 0));
         positions.push_back(LANES * $urandom_range(insert / LANES, 1));
@@ -1558,7 +1573,45 @@ module brotli_encoder_tb;
     read_register(ENCODE_CYCLES, cycles);
     $display("FIGURE encode_cycles %0d", cycles);
     $display("FIGURE command_slots %0d", command_slots);
-    note($sformatf("encode cycles over command slots: %0.3f", real'(cycles) / real'(command_slots)));
+    note($sformatf("encode cycles over command slots: %0d / %0d = %0.3f", cycles, command_slots,
+                   real'(cycles) / real'(command_slots)));
+  endtask
+
+  // Inserts of two cycles whose second literal switch lands between lanes
+  function automatic meta_block_stimulus lane_switch_meta_block(bit last_of_stream);
+    meta_block_stimulus stimulus;
+    int positions[$];
+    stimulus = new(8, 1, 1, $urandom_range(1000, 100));
+    positions = '{1, LANES + 1};
+    for (int c = 0; c < 128; c++) begin
+      stimulus.add_command(2 * LANES, 4, $urandom_range(10, 1), positions, 1'b1, 1'b0, 1'b0);
+    end
+    stimulus.command_words = stimulus.words.size();
+    stimulus.last_of_stream = last_of_stream;
+    return stimulus;
+  endfunction
+
+  // Throughput with a switch word inside every insert
+  task automatic test_lane_switches();
+    bit [31:0] cycles;
+    bit sent;
+    int count;
+    count = 3;
+    egress_ready_percent = 100;
+    ingress_gap_percent = 0;
+    for (int i = 0; i < count; i++) begin
+      meta_block_stimulus stimulus;
+      stimulus = lane_switch_meta_block(i == count - 1);
+      send_stimulus(stimulus, sent);
+    end
+    note($sformatf("%0d meta-blocks of 128 commands of %0d literals sent by cycle %0d", count, 2 * LANES, clk_cycles));
+    wait_for_drain(20000);
+    check_registers_after_traffic();
+    read_register(ENCODE_CYCLES, cycles);
+    $display("FIGURE lane_switch_cycles %0d", cycles);
+    $display("FIGURE lane_switch_slots %0d", command_slots);
+    note($sformatf("encode cycles over command slots: %0d / %0d = %0.3f", cycles, command_slots,
+                   real'(cycles) / real'(command_slots)));
   endtask
 
   // Power virus over engine 0's encode phase
@@ -1684,6 +1737,7 @@ module brotli_encoder_tb;
       "bist": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
       "workload": test_workload();
+      "lane_switches": test_lane_switches();
       "virus": test_virus();
       "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));

@@ -643,7 +643,7 @@ package brotli_tb_pkg;
 
       literal_count += insert;
       command_count++;
-      slots += ((insert + LANES - 1) / LANES > 1 ? (insert + LANES - 1) / LANES : 1) + switch_positions.size() - first_further;
+      slots += ((insert + LANES - 1) / LANES > 1) ? (insert + LANES - 1) / LANES : 1;
       if (distance != 0 && distance != cache[0]) begin
         cache[3] = cache[2];
         cache[2] = cache[1];
