@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(COMMON_DIR)/reports.tcl
+source $::env(COMMON_DIR)/mode_slack.tcl
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -326,6 +327,7 @@ puts "eco: wrote $results/6_eco.odb, $results/6_eco.def and $results/6_eco.v"
 
 # Report the shift mode on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_eco.spef
 report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_shift_hold.rpt
 puts $summary [format "shift_setup_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "shift_hold_ps %.1f" [sta::worst_slack -min]]
@@ -367,6 +369,9 @@ puts $summary "cells_moved $moved"
 puts $summary "ports_buffered [llength $repaired_ports]"
 close $summary
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
+
+# Time every mode at both corners
+report_mode_slack eco $reports $results/6_eco.spef
 
 # Fail on violations left by the router
 set violations [expr {$func_violations + [router_violations $reports/eco_drc.rpt]}]

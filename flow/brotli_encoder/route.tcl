@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(COMMON_DIR)/reports.tcl
+source $::env(COMMON_DIR)/mode_slack.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 
 set results $::env(RESULTS)
@@ -80,12 +81,16 @@ puts "route: wrote $results/5_route.odb and $results/5_route.def"
 
 # Report on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_route.spef
 report_stage route $reports
 report_clock_tree route $reports
 report_engine_clocks route $reports $engine_insertion
 report_clock_latency -include_internal_latency -digits 1 > $reports/route_latency_engines.rpt
 report_clock_skew -include_internal_latency -digits 1 > $reports/route_skew_engines.rpt
 report_routing route $reports $reports/route_drc.rpt
+
+# Time every mode at both corners
+report_mode_slack route $reports $results/5_route.spef
 
 # Fail on violations left by the router
 set report [open $reports/route_drc.rpt]

@@ -94,20 +94,29 @@ $(TOP)-clock: $(TOP_BUILD)/4_clock.odb
 .PHONY: $(TOP)-clock
 
 # Routing
-$(eval $(call top_stage,5_route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/4_clock.odb $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/4_clock.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)"))
+# As the engine's, the stage times every mode and the target fails on
+# negative slack that signoff/pending does not list, but for the shift
+# mode's hold. The flow first reads the shift constraints in the ECO, whose
+# shift repair is the first to mend that hold, so it is judged after the
+# ECO only.
+TOP_MODE_SDC := $(foreach mode,func mbist shift,$(TOP_CONSTRAINTS)/$(mode).sdc)
+$(eval $(call top_stage,5_route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/4_clock.odb $(TOP_FLOW)/clock_report.tcl flow/common/reports.tcl flow/common/mode_slack.tcl $(TOP_MODE_SDC),INPUT_DB=$(TOP_BUILD)/4_clock.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" MODE_CONSTRAINTS=$(TOP_CONSTRAINTS)))
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb
 
 $(TOP)-route: $(TOP_BUILD)/5_route.odb
+	@tclsh flow/common/slack_gate.tcl $(TOP) route $(TOP_BUILD)/reports/route_summary.txt signoff/pending shift_hold
 .PHONY: $(TOP)-route
 
 # Timing ECO on the routed top
-# The functional repair comes first, then the shift mode's hold repair.
-$(eval $(call top_stage,6_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_route.odb $(TOP_CONSTRAINTS)/shift.sdc flow/common/reports.tcl,INPUT_DB=$(TOP_BUILD)/5_route.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" SHIFT_SDC=$(TOP_CONSTRAINTS)/shift.sdc $(if $(TOP_ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)) $(if $(TOP_ECO_INGRESS_HOLD_MARGIN),ECO_INGRESS_HOLD_MARGIN=$(TOP_ECO_INGRESS_HOLD_MARGIN))))
+# The functional repair comes first, then the shift mode's hold repair. The
+# target judges every mode's setup and hold as the route target does.
+$(eval $(call top_stage,6_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_route.odb flow/common/reports.tcl flow/common/mode_slack.tcl $(TOP_MODE_SDC),INPUT_DB=$(TOP_BUILD)/5_route.odb REPORTS=$(TOP_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(TOP_FAST_LIBERTY)" SHIFT_SDC=$(TOP_CONSTRAINTS)/shift.sdc MODE_CONSTRAINTS=$(TOP_CONSTRAINTS) $(if $(TOP_ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)) $(if $(TOP_ECO_INGRESS_HOLD_MARGIN),ECO_INGRESS_HOLD_MARGIN=$(TOP_ECO_INGRESS_HOLD_MARGIN))))
 
 $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.odb
 
 $(TOP)-eco: $(TOP_BUILD)/6_eco.odb
+	@tclsh flow/common/slack_gate.tcl $(TOP) eco $(TOP_BUILD)/reports/eco_summary.txt signoff/pending
 .PHONY: $(TOP)-eco
 
 # Picture of the placed top

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(COMMON_DIR)/reports.tcl
+source $::env(COMMON_DIR)/mode_slack.tcl
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -122,6 +123,9 @@ write_spef $results/5_route.spef
 report_stage route $reports
 report_clock_tree route $reports
 report_routing route $reports $reports/route_drc.rpt
+
+# Time every mode at both corners
+report_mode_slack route $reports $results/5_route.spef
 
 # Fail on violations left by the router
 set report [open $reports/route_drc.rpt]

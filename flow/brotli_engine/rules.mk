@@ -84,11 +84,15 @@ brotli_engine-clock: $(ENGINE_BUILD)/4_clock.odb
 .PHONY: brotli_engine-clock
 
 # Routing
-$(eval $(call engine_stage,5_route,$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/4_clock.odb flow/common/reports.tcl,INPUT_DB=$(ENGINE_BUILD)/4_clock.odb REPORTS=$(ENGINE_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(ENGINE_FAST_LIBERTY)"))
+# The stage times every mode at SS and FF on its extracted wires, and the
+# target fails on negative slack that signoff/pending does not list.
+ENGINE_MODE_SDC := $(foreach mode,func mbist shift,$(ENGINE_CONSTRAINTS)/$(mode).sdc)
+$(eval $(call engine_stage,5_route,$(ENGINE_FLOW)/route.tcl,$(ENGINE_BUILD)/4_clock.odb flow/common/reports.tcl flow/common/mode_slack.tcl $(ENGINE_MODE_SDC),INPUT_DB=$(ENGINE_BUILD)/4_clock.odb REPORTS=$(ENGINE_BUILD)/reports RCX_RULES=$(RCX_RULES) FAST_LIBERTY="$(ENGINE_FAST_LIBERTY)" MODE_CONSTRAINTS=$(ENGINE_CONSTRAINTS)))
 
 $(ENGINE_BUILD)/5_route.def $(ENGINE_BUILD)/5_route.spef: $(ENGINE_BUILD)/5_route.odb
 
 brotli_engine-route: $(ENGINE_BUILD)/5_route.odb
+	@tclsh flow/common/slack_gate.tcl $(ENGINE) route $(ENGINE_BUILD)/reports/route_summary.txt signoff/pending
 .PHONY: brotli_engine-route
 
 # Picture of the placed engine
