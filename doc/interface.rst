@@ -223,7 +223,7 @@ Descriptor
      - HB, the number of header bits (0 to 65,535)
    * - 31:16
      - ``command_words``
-     - C, the number of command words to encode (1 to 256)
+     - C, the number of command words to encode (0 to 256)
    * - 85:64
      - ``distance0``
      - Last distance of the stream before this meta-block

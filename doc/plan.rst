@@ -769,7 +769,7 @@ The known open items at the freeze are the memory BIST mode's setup into the
 staging banks, the unbuffered BIST select and the engine's utilization, all in
 the pending list of the sign-off configuration.
 
-Two RTL changes followed the freeze, each with its reason.
+Four RTL changes followed the freeze, each with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -789,6 +789,20 @@ Two RTL changes followed the freeze, each with its reason.
      - Sign-off run 083 missed setup in the ``mbist`` mode by 1,187 ps at SS,
        and 55 pins of the unbuffered select broke the slew limit
      - 244 flops more, ``mbist_done`` unchanged at 2,571 cycles (run 084)
+   * - A meta-block that does not end its stream sends the beat that its
+       last row completes at once (``stitcher``)
+     - The testbench's boundary run failed: that beat waited in the carry
+       for the next meta-block, and left with ``m_axis_tlast`` when that one
+       was empty
+     - The run passes. The carry no longer holds a full beat, so ``pending``
+       lost its top bit. The top synthesizes to 40,197 cells of its own
+       against 40,043 before
+   * - The empty slot that ends a meta-block without command words is not
+       counted in ``ENCODE_CYCLES`` (``word_scheduler``)
+     - The testbench's encode_cycles run failed: three such meta-blocks
+       read 3
+     - The run passes. The engine synthesizes to 42,342 cells against
+       42,593 before, with two flops more
 
 
 Figures of release 1.0 and of main's build

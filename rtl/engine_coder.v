@@ -46,6 +46,7 @@ module engine_coder #(
 );
 
   wire slot_valid;
+  wire slot_word;
   wire slot_last;
   wire slot_final;
   wire [2:0] slot_count;
@@ -83,6 +84,7 @@ module engine_coder #(
     .distance_addr         (distance_addr),
     .distance_rdata        (distance_rdata),
     .slot_valid            (slot_valid),
+    .slot_word             (slot_word),
     .slot_last             (slot_last),
     .slot_final            (slot_final),
     .slot_count            (slot_count),
@@ -167,7 +169,7 @@ module engine_coder #(
       final_stage <= {final_stage[4:2], slot_valid & slot_last & slot_final};
       piece_valid <= valid_stage[5];
       piece_last <= final_stage[5];
-      encode_active <= slot_valid;
+      encode_active <= slot_word;
     end
   end
 

@@ -39,7 +39,7 @@ module stitcher (
 
   // Sequencer
   reg  [1:0]   state;
-  reg  [9:0]   pending;
+  reg  [8:0]   pending;
   reg  [1:0]   meta_engine;
   reg          meta_end;
   reg  [8:0]   meta_offset;
@@ -153,7 +153,6 @@ module stitcher (
   reg          head_end;
   reg  [7:0]   head_last_row;
   reg  [9:0]   head_last_bits;
-  wire [8:0]   start_offset;
   wire         last_row_now;
   wire         last_over;
   wire         last_under;
@@ -229,21 +228,18 @@ module stitcher (
 
   assign queue_pop = sequence_advance && (state == IDLE) && head_ready;
 
-  // Start after a held full beat at offset 0
-  assign start_offset = pending[9] ? 9'd0 : pending[8:0];
-
   assign last_row_now = row == last_row;
   assign last_over = last_total > 10'd512;
   assign last_under = last_total < 10'd512;
   assign last_bytes = last_under ? last_total[9:3] + {6'd0, last_total[2:0] != 3'd0} : 7'd64;
-  assign pending_bytes = pending[9:3] + {6'd0, pending[2:0] != 3'd0};
+  assign pending_bytes = {1'b0, pending[8:3]} + {6'd0, pending[2:0] != 3'd0};
   assign flush_bytes = flush_bits[9:3] + {6'd0, flush_bits[2:0] != 3'd0};
 
   // Choose the next operation
-  // A full beat that ends a meta-block before the stream's end is held in
-  // the carry, with pending at 512, and sent when the next meta-block is
-  // taken. An empty last meta-block can then still end the stream on that
-  // beat with m_axis_tlast.
+  // The last row of a meta-block that does not end its stream sends its beat
+  // once the stream holds 512 bits, so pending stays below 512. An empty last
+  // meta-block on a beat boundary then ends the stream with a beat of no
+  // bytes.
   always @(*) begin
     next_valid = 1'b0;
     next_read = 1'b0;
@@ -264,11 +260,7 @@ module stitcher (
           next_emit = head_end;
           next_last = 1'b1;
           next_bytes = pending_bytes;
-          next_mask = pending;
-        end else if (head_ready && pending[9]) begin
-          next_valid = 1'b1;
-          next_emit = 1'b1;
-          next_mask = pending;
+          next_mask = {1'b0, pending};
         end
       end
       ROWS: begin
@@ -286,8 +278,8 @@ module stitcher (
             next_last = !last_over;
             next_bytes = last_bytes;
           end else begin
-            next_emit = last_over;
-            next_from_rotate = last_over;
+            next_emit = !last_under;
+            next_from_rotate = !last_under;
           end
         end
       end
@@ -307,7 +299,7 @@ module stitcher (
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      pending <= 10'd0;
+      pending <= 9'd0;
       meta_engine <= 2'd0;
       meta_end <= 1'b0;
       meta_offset <= 9'd0;
@@ -321,18 +313,18 @@ module stitcher (
         IDLE: begin
           if (head_ready && head_empty) begin
             if (head_end) begin
-              pending <= 10'd0;
+              pending <= 9'd0;
             end
           end else if (head_ready) begin
             state <= ROWS;
-            pending <= 10'd0;
+            pending <= 9'd0;
             meta_engine <= head_engine;
             meta_end <= head_end;
-            meta_offset <= start_offset;
+            meta_offset <= pending;
             row <= 8'd0;
             last_row <= head_last_row;
             last_bits <= head_last_bits;
-            last_total <= {1'b0, start_offset} + head_last_bits;
+            last_total <= {1'b0, pending} + head_last_bits;
           end
         end
         ROWS: begin
@@ -341,11 +333,9 @@ module stitcher (
             state <= (meta_end && last_over) ? FLUSH : IDLE;
             flush_bits <= {1'b0, last_total[8:0]};
             if (meta_end) begin
-              pending <= 10'd0;
-            end else if (last_over) begin
-              pending <= {1'b0, last_total[8:0]};
+              pending <= 9'd0;
             end else begin
-              pending <= last_total;
+              pending <= last_total[8:0];
             end
           end
         end

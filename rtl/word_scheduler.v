@@ -11,6 +11,7 @@ module word_scheduler #(
   output reg [7:0]  cmd_addr,
   input      [127:0] cmd_rdata,
   output reg        slot_valid,
+  output reg        slot_word,
   output reg [4:0]  slot_start,
   output reg        slot_last,
   output reg        slot_command_end,
@@ -42,6 +43,7 @@ module word_scheduler #(
   reg [1:0] fill;
   reg first;
   reg last;
+  reg current_empty;
   reg final_word;
   reg [8:0] words_left;
   reg [11:0] remaining;
@@ -131,6 +133,7 @@ module word_scheduler #(
     first <= load;
     if (load) begin
       remaining <= next_run;
+      current_empty <= empty;
       last <= next_short;
       switch_pending <= next_switch;
       switch_offset <= next_switch_at;
@@ -163,14 +166,18 @@ module word_scheduler #(
   end
 
   // Hand the slot to the next stage
+  // The empty word of a meta-block without words is no command word, so its
+  // slot leaves slot_word at 0 and is not counted as encoding.
   always @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
+      slot_word <= 1'b0;
       slot_start <= 5'd0;
       slot_count <= 3'd0;
       slot_switch <= 1'b0;
     end else begin
       slot_valid <= running;
+      slot_word <= running & ~current_empty;
       slot_start <= {5{running & first}};
       slot_count <= count;
       slot_switch <= running & switch_pending;

@@ -156,6 +156,11 @@ module brotli_encoder_tb;
   bit compare_with_file = 1'b0;
   egress_beat_t file_beats[$];
 
+  // Egress beats with the clk cycle that took each, while a run asks for them
+  bit log_egress = 1'b0;
+  egress_beat_t egress_log[$];
+  longint egress_log_cycle[$];
+
   function automatic void note(string message);
     $display("[%10.1f ns] %s: %s", $realtime, test_name, message);
   endfunction
@@ -246,6 +251,10 @@ module brotli_encoder_tb;
     egress_beats++;
     egress_bytes += $countones(seen.keep);
     if (seen.last) streams_ended++;
+    if (log_egress) begin
+      egress_log.push_back(seen);
+      egress_log_cycle.push_back(clk_cycles);
+    end
   endfunction
 
   function automatic void compare_beat(string name, egress_beat_t expected, egress_beat_t seen,
@@ -982,6 +991,269 @@ module brotli_encoder_tb;
     send_beats(beats, 1'b1, sent);
     wait_for_drain(20000);
     check_error_bits(4'b0001, 4'b1111);
+    check_registers_after_traffic();
+  endtask
+
+  // Streams on a beat boundary at the end of a meta-block
+  localparam int BOUNDARY_IDLE_CYCLES = 3000;
+  localparam int BEAT_LATENCY = 48;
+
+  // Pad the header so that the meta-block's output fills whole beats
+  function automatic void fill_last_beat(meta_block_stimulus stimulus);
+    beat_t beats[$];
+    int extra;
+    stimulus.pack(beats);
+    model.encode(beats);
+    extra = (512 - model.out.bits.size() % 512) % 512;
+    repeat (extra) stimulus.header.push_back(1'($urandom));
+    stimulus.header_bits += extra;
+    stimulus.pack(beats);
+    model.encode(beats);
+    if (model.out.bits.size() % 512 != 0 || model.errors != 0) begin
+      fail($sformatf("the padded meta-block models as %0d bits with error bits %b", model.out.bits.size(),
+                     model.errors));
+    end
+  endfunction
+
+  // Cycles of the encoded words, max(1, ceil(run / LANES)) each
+  function automatic int word_cycles(meta_block_stimulus stimulus);
+    int cycles;
+    int run;
+    cycles = 0;
+    for (int w = 0; w < stimulus.command_words && w < WORD_LIMIT; w++) begin
+      run = stimulus.words[w][0] ? int'(stimulus.words[w][12:1]) : int'(stimulus.words[w][24:13]);
+      cycles += (run > LANES) ? (run + LANES - 1) / LANES : 1;
+    end
+    return cycles;
+  endfunction
+
+  // Send a meta-block that leaves its stream open, and watch the egress while the ingress idles
+  // Its beats must all leave as full beats without tlast, the last one no later than
+  // BEAT_LATENCY cycles after its words and rows, and nothing may follow them.
+  task automatic send_before_idle(meta_block_stimulus stimulus, string name);
+    longint taken_cycle;
+    int beats_expected;
+    int latency;
+    int limit;
+    bit sent;
+    egress_log.delete();
+    egress_log_cycle.delete();
+    log_egress = 1'b1;
+    send_stimulus(stimulus, sent);
+    taken_cycle = clk_cycles;
+    beats_expected = model.out.bits.size() / 512;
+    repeat (BOUNDARY_IDLE_CYCLES) @(posedge clk);
+    log_egress = 1'b0;
+    note($sformatf("%s: %0d bits, %0d egress beats in the %0d idle cycles after it", name, model.out.bits.size(),
+                   egress_log.size(), BOUNDARY_IDLE_CYCLES));
+    if (egress_log.size() != beats_expected) begin
+      fail($sformatf("%s: %0d egress beats while the ingress idled, expected %0d", name, egress_log.size(),
+                     beats_expected));
+    end
+    foreach (egress_log[i]) begin
+      if (egress_log[i].keep != '1 || egress_log[i].last) begin
+        fail($sformatf("%s: beat %0d of a stream left open has tkeep %h tlast %0d", name, i, egress_log[i].keep,
+                       egress_log[i].last));
+      end
+    end
+    if (egress_log.size() > 0) begin
+      latency = int'(egress_log_cycle[$] - taken_cycle);
+      limit = word_cycles(stimulus) + beats_expected + BEAT_LATENCY;
+      note($sformatf("%s: last beat %0d cycles after the last ingress beat, %0d word cycles", name, latency,
+                     word_cycles(stimulus)));
+      if (latency > limit) begin
+        fail($sformatf("%s: the last full beat left %0d cycles after the last ingress beat, more than %0d", name,
+                       latency, limit));
+      end
+    end
+  endtask
+
+  // Send the last meta-block of the stream and check the beats that end it
+  task automatic send_stream_end(beat_t beats[$], int beats_expected, bit [63:0] last_keep, string name);
+    bit sent;
+    egress_log.delete();
+    log_egress = 1'b1;
+    send_beats(beats, 1'b1, sent);
+    wait_for_drain(5000);
+    log_egress = 1'b0;
+    if (egress_log.size() != beats_expected) begin
+      fail($sformatf("%s: %0d egress beats end the stream, expected %0d", name, egress_log.size(), beats_expected));
+    end else if (egress_log[$].keep != last_keep || !egress_log[$].last) begin
+      fail($sformatf("%s: the stream ends with tkeep %h tlast %0d, expected tkeep %h tlast 1", name,
+                     egress_log[$].keep, egress_log[$].last, last_keep));
+    end else begin
+      note($sformatf("%s: the stream ends with %0d beats, the last with tkeep %h", name, beats_expected, last_keep));
+    end
+  endtask
+
+  task automatic test_boundary();
+    meta_block_stimulus stimulus;
+    beat_t beats[$];
+    bit sent;
+    int bytes;
+    egress_ready_percent = 100;
+    ingress_gap_percent = 0;
+
+    // One header beat, then an empty last meta-block long after it
+    note("one full beat, then an empty last meta-block");
+    stimulus = new(1, 1, 1, 512);
+    send_before_idle(stimulus, "one header beat");
+    stimulus = new(1, 1, 1, 0);
+    stimulus.last_of_stream = 1'b1;
+    stimulus.pack(beats);
+    send_stream_end(beats, 1, '0, "empty last meta-block");
+
+    // Commands that end on a beat boundary, then a last meta-block with bits
+    note("commands that end on a beat boundary, then a last meta-block with bits");
+    stimulus = new($urandom_range(8, 1), $urandom_range(3, 1), $urandom_range(3, 1), $urandom_range(1600, 0));
+    stimulus.random_commands($urandom_range(40, 2), $urandom_range(300, 0));
+    fill_last_beat(stimulus);
+    send_before_idle(stimulus, "commands on a beat boundary");
+    stimulus = new(2, 2, 2, $urandom_range(700, 1));
+    stimulus.random_commands($urandom_range(20, 1), $urandom_range(200, 0));
+    stimulus.last_of_stream = 1'b1;
+    stimulus.pack(beats);
+    model.encode(beats);
+    bytes = (model.out.bits.size() + 7) / 8;
+    send_stream_end(beats, (bytes + 63) / 64, (bytes % 64 == 0) ? '1 : (64'd1 << (bytes % 64)) - 64'd1,
+                    "last meta-block with bits");
+
+    // Two header beats, then a last meta-block with a framing error
+    note("two full beats, then a last meta-block cut after its descriptor");
+    stimulus = new(1, 1, 1, 1024);
+    send_before_idle(stimulus, "two header beats");
+    stimulus = random_meta_block(1'b1);
+    stimulus.pack(beats);
+    beats = beats[0:0];
+    send_stream_end(beats, 1, '0, "framing error at the descriptor");
+    check_registers_after_traffic();
+    check_error_bits(4'b0001, 4'b0000);
+
+    // Commands on a beat boundary, an empty meta-block, then an empty last one
+    note("commands on a beat boundary and an empty meta-block, then an empty last meta-block");
+    stimulus = new(3, 1, 2, $urandom_range(1600, 0));
+    stimulus.random_commands($urandom_range(40, 2), $urandom_range(300, 0));
+    fill_last_beat(stimulus);
+    send_before_idle(stimulus, "commands on a beat boundary");
+    stimulus = new(1, 1, 1, 0);
+    send_before_idle(stimulus, "empty meta-block");
+    stimulus = new(1, 1, 1, 0);
+    stimulus.last_of_stream = 1'b1;
+    stimulus.pack(beats);
+    send_stream_end(beats, 1, '0, "empty last meta-block");
+
+    // One header beat and an empty last meta-block back to back
+    note("one full beat and an empty last meta-block back to back");
+    egress_log.delete();
+    log_egress = 1'b1;
+    stimulus = new(1, 1, 1, 512);
+    send_stimulus(stimulus, sent);
+    stimulus = new(1, 1, 1, 0);
+    stimulus.last_of_stream = 1'b1;
+    send_stimulus(stimulus, sent);
+    wait_for_drain(5000);
+    log_egress = 1'b0;
+    if (egress_log.size() != 2 || egress_log[0].keep != '1 || egress_log[0].last || egress_log[1].keep != '0
+        || !egress_log[1].last) begin
+      fail($sformatf("%0d egress beats after a full beat and an empty last meta-block, expected a full beat and a beat of no bytes",
+                     egress_log.size()));
+    end
+    check_registers_after_traffic();
+  endtask
+
+  // ENCODE_CYCLES over meta-blocks without command words, framing errors and commands
+  task automatic expect_encode_cycles(int expected, string name);
+    bit [31:0] data;
+    read_register(ENCODE_CYCLES, data);
+    note($sformatf("%s: ENCODE_CYCLES %0d, expected %0d", name, data, expected));
+    if (data != expected) fail($sformatf("%s: ENCODE_CYCLES reads %0d, expected %0d", name, data, expected));
+  endtask
+
+  task automatic test_encode_cycles();
+    meta_block_stimulus stimulus;
+    beat_t beats[$];
+    int no_switches[$];
+    bit [31:0] data;
+    int expected;
+    bit sent;
+    egress_ready_percent = 100;
+    ingress_gap_percent = 0;
+
+    // Count from the value that earlier traffic left
+    read_register(ENCODE_CYCLES, data);
+    expected = int'(data);
+
+    // Three meta-blocks without command words
+    note("three meta-blocks without command words");
+    for (int i = 0; i < 3; i++) begin
+      stimulus = new(1, 1, 1, 100 + i);
+      stimulus.last_of_stream = (i == 2);
+      send_stimulus(stimulus, sent);
+    end
+    wait_for_drain(5000);
+    expect_encode_cycles(expected, "after three meta-blocks without command words");
+
+    // Framing errors, early, late and at the descriptor
+    note("meta-blocks with framing errors");
+    stimulus = random_meta_block(1'b0);
+    stimulus.pack(beats);
+    beats = beats[0:$urandom_range(beats.size() - 2, 1)];
+    send_beats(beats, 1'b0, sent);
+    stimulus = random_meta_block(1'b0);
+    stimulus.pack(beats);
+    repeat ($urandom_range(5, 1)) beats.push_back({16{$urandom}});
+    send_beats(beats, 1'b0, sent);
+    stimulus = random_meta_block(1'b1);
+    stimulus.pack(beats);
+    beats = beats[0:0];
+    send_beats(beats, 1'b1, sent);
+    wait_for_drain(5000);
+    expect_encode_cycles(expected, "after three framing errors");
+    check_error_bits(4'b0001, 4'b0000);
+
+    // Meta-blocks with words, each counted on its own
+    for (int m = 0; m < 6; m++) begin
+      stimulus = new($urandom_range(8, 1), $urandom_range(3, 1), $urandom_range(3, 1), $urandom_range(700, 0));
+      case (m)
+        0: begin
+          stimulus.add_command(0, stimulus.random_copy(), 0, no_switches, 1'b0, 1'b0, 1'b0);
+          stimulus.command_words = 1;
+        end
+        1: begin
+          stimulus.add_command(LANES + 1, stimulus.random_copy(), stimulus.random_distance(), no_switches, 1'b0,
+                               1'b0, 1'b0);
+          stimulus.command_words = 1;
+        end
+        2: begin
+          stimulus.further_switch_percent = 60;
+          stimulus.random_commands(WORD_LIMIT, LITERAL_LIMIT);
+        end
+        3: begin
+          stimulus.random_commands(WORD_LIMIT, LITERAL_LIMIT);
+          while (stimulus.words.size() < WORD_LIMIT) begin
+            stimulus.add_command(0, stimulus.random_copy(), stimulus.random_distance(), no_switches, 1'b0, 1'b0,
+                                 1'b0);
+          end
+          stimulus.command_words = $urandom_range(65535, WORD_LIMIT + 1);
+        end
+        default: stimulus.random_commands($urandom_range(60, 1), $urandom_range(600, 0));
+      endcase
+      stimulus.last_of_stream = 1'b1;
+      send_stimulus(stimulus, sent);
+      wait_for_drain(20000);
+      expected += word_cycles(stimulus);
+      expect_encode_cycles(expected, $sformatf("after meta-block %0d with C = %0d", m, stimulus.command_words));
+
+      // An empty meta-block between them adds nothing
+      if (m == 4) begin
+        stimulus = new(1, 1, 1, $urandom_range(1600, 1));
+        stimulus.last_of_stream = 1'b1;
+        send_stimulus(stimulus, sent);
+        wait_for_drain(5000);
+        expect_encode_cycles(expected, "after a meta-block without command words");
+      end
+    end
+    check_error_bits(4'b0010, 4'b0000);
     check_registers_after_traffic();
   endtask
 
@@ -1731,7 +2003,13 @@ module brotli_encoder_tb;
       "cases": test_cases();
       "random": test_random();
       "switches": test_switches();
-      "limits": test_limits();
+      "limits": begin
+        test_limits();
+        test_boundary();
+        test_encode_cycles();
+      end
+      "boundary": test_boundary();
+      "encode_cycles": test_encode_cycles();
       "registers": test_registers();
       "resets": test_resets();
       "bist": test_bist(1'b0);

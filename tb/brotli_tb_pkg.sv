@@ -776,6 +776,7 @@ package brotli_tb_pkg;
   class stream_scoreboard;
     bit pending[$];
     int stream_ends[$];
+    bit ends_without_bits[$];
     longint consumed;
     longint beat_start;
     meta_block_record records[$];
@@ -783,6 +784,7 @@ package brotli_tb_pkg;
     function void clear();
       pending.delete();
       stream_ends.delete();
+      ends_without_bits.delete();
       records.delete();
       consumed = 0;
     endfunction
@@ -800,7 +802,10 @@ package brotli_tb_pkg;
       record.piece_name = model.piece_name;
       records.push_back(record);
       foreach (model.out.bits[i]) pending.push_back(model.out.bits[i]);
-      if (last_of_stream) stream_ends.push_back(pending.size());
+      if (last_of_stream) begin
+        stream_ends.push_back(pending.size());
+        ends_without_bits.push_back(model.out.bits.size() == 0);
+      end
     endfunction
 
     function bit empty();
@@ -844,6 +849,12 @@ package brotli_tb_pkg;
                        record.number, offset - longint'(word_start), word, piece);
     endfunction
 
+    // Drop the stream end at the head
+    function void end_stream();
+      void'(stream_ends.pop_front());
+      void'(ends_without_bits.pop_front());
+    endfunction
+
     // Count the bits of the meta-block at the head of the egress that are still to come
     function int bits_left_in_meta_block();
       foreach (records[i]) begin
@@ -855,6 +866,8 @@ package brotli_tb_pkg;
     endfunction
 
     // Give the next beat, or 0 when its bits are not known yet
+    // A last meta-block without bits on a beat boundary leaves the full beat
+    // before it without tlast, and ends the stream with a beat of no bytes.
     function bit next_beat(output egress_beat_t beat);
       int available;
       bit ended;
@@ -866,15 +879,15 @@ package brotli_tb_pkg;
       available = ended ? stream_ends[0] : pending.size();
       if (ended && available == 0) begin
         beat.last = 1'b1;
-        void'(stream_ends.pop_front());
+        end_stream();
         return 1'b1;
       end
       if (available >= 512) begin
         for (int i = 0; i < 512; i++) beat.data[i] = pending[i];
         beat.keep = '1;
-        beat.last = ended && available == 512;
+        beat.last = ended && available == 512 && !ends_without_bits[0];
         consume(512);
-        if (beat.last) void'(stream_ends.pop_front());
+        if (beat.last) end_stream();
         return 1'b1;
       end
       if (!ended) return 1'b0;
@@ -882,7 +895,7 @@ package brotli_tb_pkg;
       for (int b = 0; b < (available + 7) / 8; b++) beat.keep[b] = 1'b1;
       beat.last = 1'b1;
       consume(available);
-      void'(stream_ends.pop_front());
+      end_stream();
       return 1'b1;
     endfunction
   endclass

@@ -183,6 +183,7 @@ module coder_tb;
   integer blocks_file;
   integer expected_command_limit;
   integer expected_literal_limit;
+  integer expected_active;
   integer cycles;
   integer i;
 
@@ -247,8 +248,10 @@ module coder_tb;
         $display("FAIL block %0d: %0d pieces, expected %0d", block, pieces_seen, expected_pieces);
         errors = errors + 1;
       end
-      if (active_cycles != expected_pieces) begin
-        $display("FAIL block %0d: %0d encode cycles, expected %0d", block, active_cycles, expected_pieces);
+      // Count no encode cycle for the one empty piece of a block without words
+      expected_active = (command_words == 16'd0) ? 0 : expected_pieces;
+      if (active_cycles != expected_active) begin
+        $display("FAIL block %0d: %0d encode cycles, expected %0d", block, active_cycles, expected_active);
         errors = errors + 1;
       end
       if (command_limit !== expected_command_limit[0] || literal_limit !== expected_literal_limit[0]) begin

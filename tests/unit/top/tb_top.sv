@@ -120,16 +120,14 @@ module tb_top;
   endtask
 
   // Cut the stream into expected beats
-  task automatic close_stream();
+  // A stream with no bits, or whose last block adds none on a beat boundary,
+  // ends with a beat of no bytes after its full beats.
+  task automatic close_stream(input bit ends_empty);
     beat_t beat;
     int count;
+    bit empty_end;
     count = stream_bits.size();
-    if (count == 0) begin
-      beat.data = '0;
-      beat.keep = '0;
-      beat.last = 1'b1;
-      expected.push_back(beat);
-    end
+    empty_end = (count % 512 == 0) && (count == 0 || ends_empty);
     for (int base = 0; base < count; base += 512) begin
       int bits;
       int bytes;
@@ -140,9 +138,15 @@ module tb_top;
         beat.data[i] = stream_bits[base + i];
       end
       beat.keep = (bytes == 64) ? {64{1'b1}} : ((64'd1 << bytes) - 64'd1);
-      beat.last = base + 512 >= count;
+      beat.last = base + 512 >= count && !empty_end;
       expected.push_back(beat);
       sent_bytes += bytes;
+    end
+    if (empty_end) begin
+      beat.data = '0;
+      beat.keep = '0;
+      beat.last = 1'b1;
+      expected.push_back(beat);
     end
     stream_bits.delete();
   endtask
@@ -189,7 +193,7 @@ module tb_top;
     encode_total += delay;
     error_total |= error_bits;
     if (stream_end) begin
-      close_stream();
+      close_stream(bits == 0);
     end
   endtask
 
