@@ -149,11 +149,11 @@ clock-gates:
 
 # Hand-off views
 # Each level's GDS, abstract, timing views at SS, FF and TT, final netlist,
-# sign-off SPEF, the SDC of each mode and the virus drop maps, with a
-# manifest that names the sign-off run and the commit behind each file. The
-# netlists, SPEF and maps come from each level's sign-off output, so the
-# sign-off runs come first: the engine's whole run, whose power the top's drop
-# counts, and then at least the top's ir check.
+# sign-off SPEF, the SDC of each mode and corner and the virus drop maps,
+# with a manifest that names the sign-off run and the commit behind each
+# file. The netlists, SPEF, SDC and maps come from each level's sign-off
+# output, so the sign-off runs come first: the engine's whole run, whose power
+# the top's drop counts, and then at least the top's ir and timing checks.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_ENGINE_SIGNOFF ?= $(BUILD)/signoff/brotli_engine
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/brotli_encoder
@@ -189,6 +189,46 @@ $(TOP_BUILD)/bumps.csv: $(TOP_VIEW_SOURCE) $(TOP_FLOW)/bump_sources.tcl signoff/
 	@cmp -s $(TOP_BUILD)/bumps.toml signoff/brotli_encoder.bumps.toml \
 	  || { echo "bumps: the grid of $< differs from signoff/brotli_encoder.bumps.toml"; rm -f $@; exit 1; }
 
+# Stand-alone SDC of each mode and corner
+# The project's SDC measures its reference pins and asynchronous bounds on
+# the loaded layout with the sign-off command's own procedures. Each file here
+# holds those values as measured on the level's sign-off layout, one corner a
+# session as sign-off times it, because each corner picks its own reference
+# register. A plain session then reads the file alone, and its worst slacks,
+# reference pins and constraints must equal those of sign-off's session.
+HANDOFF_MODES := func mbist shift
+HANDOFF_SDC_CORNERS := SS FF TT
+HANDOFF_SDC_THREADS ?= 4
+HANDOFF_SDC_JOBS ?= 3
+
+# $(call handoff_sdc,LEVEL,CONSTRAINTS,SIGNOFF,MODE,CORNER,LIBERTY)
+define handoff_sdc
+$(BUILD)/$(1)/handoff/$(1)_$(4)_$(5).sdc: $(2)/$(4).sdc $(3)/layout/final.odb $(3)/parasitics/$(5).spef \
+		$(3)/timing/$(4)/$(5)/sta.tsv flow/common/handoff_sdc.tcl checks/handoff_sdc.tcl $(6)
+	@echo "handoff sdc: $(1) $(4) at $(5)"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@LIBERTY="$(6)" DATABASE=$(3)/layout/final.odb SPEF=$(3)/parasitics/$(5).spef SDC=$(2)/$(4).sdc CORNER=$(5) \
+	SIGNOFF_RUN=$(3) OUTPUT=$$(@D)/new_$$(@F) FIGURES=$$(@:.sdc=.figures) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) flow/common/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+	  || { tail -20 $$(@:.sdc=.log); exit 1; }
+	@LIBERTY="$(6)" NETLIST=$(3)/layout/final.v TOP=$(1) SPEF=$(3)/parasitics/$(5).spef SDC=$$(@D)/new_$$(@F) \
+	FIGURES=$$(@:.sdc=.figures) SIGNOFF_FACTS=$(3)/timing/$(4)/$(5)/sta.tsv SIGNOFF_CONSTRAINTS=$(3)/timing/$(4)/$(5)/effective.sdc \
+	sta -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit checks/handoff_sdc.tcl > $$(@:.sdc=.check.log) 2>&1 \
+	  || { tail -20 $$(@:.sdc=.check.log); exit 1; }
+	@sed -n 's/^handoff check: \(worst\|[0-9]\)/handoff sdc: $(1) $(4) at $(5), \1/p' $$(@:.sdc=.check.log)
+	@mv $$(@D)/new_$$(@F) $$@
+endef
+
+HANDOFF_SDC_FILES :=
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+	$(eval $(call handoff_sdc,brotli_engine,$(ENGINE_CONSTRAINTS),$(HANDOFF_ENGINE_SIGNOFF),$(mode),$(corner),$(call flat_liberty,$(corner)))) \
+	$(eval $(call handoff_sdc,brotli_encoder,$(TOP_CONSTRAINTS),$(HANDOFF_TOP_SIGNOFF),$(mode),$(corner),$(call flat_liberty,$(corner)) $(ENGINE_VIEWS)/brotli_engine_$(corner).lib)) \
+	$(eval HANDOFF_SDC_FILES += $(ENGINE_BUILD)/handoff/brotli_engine_$(mode)_$(corner).sdc $(TOP_BUILD)/handoff/brotli_encoder_$(mode)_$(corner).sdc)))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
 # Copy one file
 # $(call handoff_file,SOURCE,NAME,LEVEL,KIND,STEP) copies SOURCE to NAME in
 # the hand-off folder and records where it came from.
@@ -197,13 +237,16 @@ handoff_file = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\t%s\t%s\n' "$(2)" "
 HANDOFF_INPUTS := $(ENGINE_BUILD)/final.gds brotli_engine-views $(ENGINE_VIEWS)/brotli_engine_sram_ports.txt \
 	$(TOP_BUILD)/final.gds brotli_encoder-views $(TOP_VIEWS)/brotli_encoder_sram_ports.txt $(TOP_BUILD)/bumps.csv
 HANDOFF_SIGNOFF_FILES := $(foreach out,$(HANDOFF_ENGINE_SIGNOFF) $(HANDOFF_TOP_SIGNOFF), \
-	$(out)/report.json $(out)/layout/final.v $(out)/parasitics/SS.spef $(out)/ir/VDD.voltage.csv $(out)/ir/VSS.voltage.csv)
+	$(out)/report.json $(out)/layout/final.v $(out)/layout/final.odb $(out)/ir/VDD.voltage.csv $(out)/ir/VSS.voltage.csv \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(out)/parasitics/$(corner).spef \
+	  $(foreach mode,$(HANDOFF_MODES),$(out)/timing/$(mode)/$(corner)/sta.tsv $(out)/timing/$(mode)/$(corner)/effective.sdc)))
 
 .PHONY: handoff
 handoff: $(HANDOFF_INPUTS) brotli_engine-equiv brotli_encoder-equiv
 	@for file in $(HANDOFF_SIGNOFF_FILES); do \
-	  test -f $$file || { echo "handoff: $$file is missing; run the engine's whole sign-off and at least the top's ir check first"; exit 1; }; \
+	  test -f $$file || { echo "handoff: $$file is missing; run the engine's whole sign-off and at least the top's ir and timing checks first"; exit 1; }; \
 	done
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) handoff-sdc
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/brotli_engine $(HANDOFF)/brotli_encoder
 	@echo "handoff: engine"
@@ -213,7 +256,7 @@ handoff: $(HANDOFF_INPUTS) brotli_engine-equiv brotli_encoder-equiv
 	@$(call handoff_file,$(ENGINE_VIEWS)/brotli_engine_sram_ports.txt,brotli_engine/brotli_engine_sram_ports.txt,brotli_engine,sram_ports,ports traced to the SRAM data pins)
 	@$(call handoff_file,$(HANDOFF_ENGINE_SIGNOFF)/layout/final.v,brotli_engine/brotli_engine.v,brotli_engine,netlist,sign-off export of build/brotli_engine/5_route.def)
 	@$(call handoff_file,$(HANDOFF_ENGINE_SIGNOFF)/parasitics/SS.spef,brotli_engine/brotli_engine.spef,brotli_engine,spef,sign-off extraction with the one set of ASAP7 rules; serves SS and FF and TT)
-	@$(foreach mode,func mbist shift,$(call handoff_file,$(ENGINE_CONSTRAINTS)/$(mode).sdc,brotli_engine/brotli_engine_$(mode).sdc,brotli_engine,sdc,constraints of the $(mode) mode; sources the sign-off command's sdc.tcl for at_mean_arrival) && ) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_file,$(ENGINE_BUILD)/handoff/brotli_engine_$(mode)_$(corner).sdc,brotli_engine/brotli_engine_$(mode)_$(corner).sdc,brotli_engine,sdc,$(mode) mode at $(corner) with its reference pins as measured on the sign-off layout; needs no other file) && )) true
 	@echo "handoff: top"
 	@$(call handoff_file,$(TOP_BUILD)/final.gds,brotli_encoder/brotli_encoder.gds,brotli_encoder,gds,GDS merge of the top after the ECO with the engine's GDS; the SRAMs are empty cells since the kit has no layout for them)
 	@$(call handoff_file,$(TOP_VIEWS)/brotli_encoder.lef,brotli_encoder/brotli_encoder.lef,brotli_encoder,lef,top views at SS; VDD and VSS pins are the M9 straps)
@@ -222,7 +265,7 @@ handoff: $(HANDOFF_INPUTS) brotli_engine-equiv brotli_encoder-equiv
 	@$(call handoff_file,$(TOP_BUILD)/bumps.csv,brotli_encoder/brotli_encoder_bumps.csv,brotli_encoder,bumps,bump centres of the 50 um array; equal to the feed points that sign-off read)
 	@$(call handoff_file,$(HANDOFF_TOP_SIGNOFF)/layout/final.v,brotli_encoder/brotli_encoder.v,brotli_encoder,netlist,sign-off export of build/brotli_encoder/6_eco.def)
 	@$(call handoff_file,$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef,brotli_encoder/brotli_encoder.spef,brotli_encoder,spef,sign-off extraction with the one set of ASAP7 rules; serves SS and FF and TT)
-	@$(foreach mode,func mbist shift,$(call handoff_file,$(TOP_CONSTRAINTS)/$(mode).sdc,brotli_encoder/brotli_encoder_$(mode).sdc,brotli_encoder,sdc,constraints of the $(mode) mode; sources the sign-off command's sdc.tcl for at_mean_arrival) && ) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_file,$(TOP_BUILD)/handoff/brotli_encoder_$(mode)_$(corner).sdc,brotli_encoder/brotli_encoder_$(mode)_$(corner).sdc,brotli_encoder,sdc,$(mode) mode at $(corner) with its reference pins and asynchronous bounds as measured on the sign-off layout; needs no other file) && )) true
 	@echo "handoff: drop maps"
 	@python3 -c "import matplotlib" 2>/dev/null || python3 -m pip install --quiet --disable-pip-version-check matplotlib
 	@python3 checks/ir_maps.py --out $(HANDOFF)/brotli_engine $(foreach scale,$(HANDOFF_IR_SCALES),--scale $(scale)) \

@@ -229,7 +229,8 @@ and ``build/handoff/brotli_encoder``:
 - Liberty at SS, FF and TT, each written with only its own corner loaded
 - the routed netlist with its scan chains and the SPEF, both as sign-off
   read them
-- SDC of each mode (``func``, ``mbist``, ``shift``)
+- SDC of each mode (``func``, ``mbist``, ``shift``) at SS, FF and TT
+  (``brotli_encoder_func_SS.sdc``)
 - the list of ports that are timed through an SRAM
 - the top's bump centres (``brotli_encoder_bumps.csv``)
 - drop maps of each rail at 1 and 1.25 times the virus power, with the
@@ -238,6 +239,12 @@ and ``build/handoff/brotli_encoder``:
 ``build/handoff/manifest.tsv`` lists every file with its checksum, the
 sign-off run and the commit that made it, and marks the figures that rest
 on the typical-only SRAM views as estimates.
+Each SDC file stands alone, and a Tcl-based timer needs only the netlist,
+SPEF and Liberty of the level besides it.
+Its port delays count from the register nearest the mean clock arrival at
+its corner, and its asynchronous bounds end one period after that arrival.
+Both were measured on the signed-off layout and are written in as a pin
+name and a number in ps, so time each corner with its own file.
 ``make liberty-flat`` compares the top's Liberty with flat timing at its
 ports (within 5 ps optimistic and 10 ps pessimistic).
 ``rst_n``, ``axil_rst_n`` and ``mbist_en`` are bounded in the SDC without

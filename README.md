@@ -122,7 +122,7 @@ figures are in `runs/112_release_1_0.rst`.
 | `make brotli_encoder-eco` | The timing ECO on the routed top |
 | `make signoff TOP_BANK_GATES=band TOP_ECO_INGRESS_HOLD_MARGIN=` | `make signoff` with release 1.0's top clock stage and ECO: the bank clock gates in the engine port bands and no separate ingress data hold repair (on a copy of the release build these settings wrote a clock and ECO database byte-identical to the release's) |
 | `make length-codes` | The length code unit test over every 16-bit value |
-| `make handoff` | Both levels' GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC and drop maps at 1 and 1.25 times the virus power, with a manifest, in `build/handoff` (needs the sign-off outputs) |
+| `make handoff` | Both levels' GDS, LEF, Liberty and SDC at SS, FF and TT, netlist, SPEF and drop maps at 1 and 1.25 times the virus power, with a manifest, in `build/handoff` (needs the sign-off outputs) |
 | `make clock-gates` | The gate bench: every clock gate closed while its unit idles and open with `GATE_OPEN` |
 | `make liberty-flat` | The top's Liberty against flat timing at its ports |
 | `make signoff` | Both whole sign-off runs, then the flat timing, flat clock, SLVT and clock-cell IR checks, the hand-off views and the Liberty check (about 3 hours from an empty build folder on 8 threads; give it at least 32 GB of memory and run nothing else large beside it) |
