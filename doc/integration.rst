@@ -117,18 +117,21 @@ The SRAMs' power comes from typical-only Liberty, so these are estimates.
    * - Engine, virus window
      - 99.5 mW
      - 123
-   * - Block, virus window, with the four engines' runs
-     - 492.4 mW
-     - 124
-   * - Engine, sustained run, earlier engine floorplan
+   * - Block, top's virus window, with the four engines' runs
+     - 506.3 mW
+     - 130
+   * - Engine, sustained run
      - 45.0 mW
-     - 042
-   * - Block, sustained run
-     - not measured
-     -
+     - 128
+   * - Block, sustained run, with the four engines' sustained runs
+     - 216.1 mW
+     - 131
 
-The block draws about 0.78 A a rail in the virus window (0.98 A at 1.25
-times the virus power), about 16 mA a bump.
+The top's window lies over a stitch, while an engine encodes and the
+ingress loads (record ``runs/127_top_virus_window.rst``).
+Over the engine's window the block drew 492.4 mW (run 124).
+The block draws about 0.80 A a rail in the top's virus window (1.00 A at
+1.25 times the virus power), about 16 mA a bump.
 Sign-off holds every feed point at the supply, so the block's drop starts
 at its bumps and uses all of the specification's 3% per rail at 1.25 times
 the virus power.
@@ -145,7 +148,8 @@ Your package and grid above the bumps must not add to it.
    * - Top, from the bumps
      - 1.60%
      - 2.0%
-     - VDD 1.369%, VSS 1.244% (run 124)
+     - VDD 1.487%, VSS 2.054% over the top's window, a miss on VSS (run
+       132); VDD 1.369%, VSS 1.244% over the engine's window (run 124)
    * - Engine, from the top's M7 landings
      - 0.80%
      - 1.0%
@@ -153,11 +157,15 @@ Your package and grid above the bumps must not add to it.
    * - Top, at the engines' pins
      - in the top's 1.60%
      - in the top's 2.0%
-     - VDD 0.486% to 0.550%, VSS 0.488% to 0.558%
+     - VDD 0.486% to 0.550%, VSS 0.488% to 0.558% over the engine's
+       window (run 124)
    * - Clock cells, both levels added
      - 1.6%
      - 2.0%
-     - 1.369% at a leaf buffer of the top's tree, 1.711% at 1.25 times
+     - 1.369% at a leaf buffer of the top's tree, 1.711% at 1.25 times,
+       over the engine's window (run 124); over the top's window the top
+       alone reaches 1.950% on VSS at ``clkbuf_leaf_44_clock_top_out``
+       (run 132)
 
 The drop maps of each rail at both levels, at 1 and 1.25 times the virus
 power, are among the hand-off files.

@@ -77,3 +77,9 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 124,brotli_encoder,40023,signoff,12.0,0.0,17.3,n/a,0,0,415.1 x 540.3,76.3,78409,10233.1,14.5,122_ingress_hold_branches.rst
 125,brotli_engine,42575,signoff-release,28.8,0.0,8.0,n/a,0,0,279.4 x 120.4,67.8,53562,7929.3,5.3,122_ingress_hold_branches.rst
 126,brotli_encoder,40023,signoff-killed,n/a,n/a,n/a,n/a,n/a,n/a,415.1 x 540.3,n/a,n/a,n/a,n/a,122_ingress_hold_branches.rst
+127,brotli_engine,42593,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
+128,brotli_engine,42593,power-sustained,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
+129,brotli_encoder,40043,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
+130,brotli_encoder,40043,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
+131,brotli_encoder,40043,power-sustained,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
+132,brotli_encoder,40043,ir-fail,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst

@@ -6,6 +6,9 @@ patience = 4
 # clk and axil_clk come from one source, edge-aligned
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+engine_run = "build/signoff/brotli_engine"
+
 [files]
 synth = "build/brotli_encoder/synth/netlist.v"
 def = "build/brotli_encoder/6_eco.def"
@@ -25,11 +28,14 @@ name = "shift"
 sdc = ["constraints/brotli_encoder/shift.sdc"]
 
 # Engines, hardened
+# Name the engine's run, because sign-off can otherwise take another run of
+# the same GDS, such as the sustained one, and count its power.
 [[macro]]
 name = "brotli_engine"
 lef = "build/brotli_engine/views/brotli_engine.lef"
 lib = { slow = "build/brotli_engine/views/brotli_engine_SS.lib", fast = "build/brotli_engine/views/brotli_engine_FF.lib", typical = "build/brotli_engine/views/brotli_engine_TT.lib" }
 gds = "build/brotli_engine/final.gds"
+report = "$engine_run/report.json"
 
 # Memories
 [[macro]]
@@ -94,7 +100,9 @@ figure = "lane_switch_rate"
 value = "bench_lane_switch_cycles / bench_lane_switch_slots"
 
 # Power window over the virus run
+# The top's window is a stitch while an engine encodes and the ingress loads,
+# since the engine's window leaves the stitcher and egress idle.
 [power]
 workload = "test=virus,seed=10"
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+from_ns = "virus_top_from_ns"
+to_ns = "virus_top_to_ns"

@@ -153,6 +153,7 @@ module brotli_encoder_tb;
   longint command_slots = 0;
   realtime last_beat_time = 0;
   realtime first_egress_time = 0;
+  realtime egress_times[$];
   bit compare_with_file = 1'b0;
   egress_beat_t file_beats[$];
 
@@ -217,6 +218,7 @@ module brotli_encoder_tb;
     scoreboard.clear();
     egress_beats = 0;
     egress_bytes = 0;
+    egress_times.delete();
     meta_blocks_sent = 0;
     expected_errors = '0;
   end
@@ -325,6 +327,7 @@ module brotli_encoder_tb;
       if (m_axis_tvalid === 1'b1) begin
         if (m_axis_tready) begin
           if (egress_beats == 0 && first_egress_time == 0) first_egress_time = $realtime;
+          egress_times.push_back($realtime);
           check_egress_beat(seen);
           egress_waiting = 1'b0;
         end else begin
@@ -1886,25 +1889,66 @@ module brotli_encoder_tb;
                    real'(cycles) / real'(command_slots)));
   endtask
 
-  // Power virus over engine 0's encode phase
+  // Power virus
+  // The engine's window is u_engine0's encode phase. The top's window opens
+  // when the engine of meta-block TOP_ENCODING takes its last beat and closes
+  // at the last beat of the egress burst then running, so the stitcher streams
+  // while that engine encodes and the next meta-block arrives. Receiving takes
+  // longer than encoding, so no engine starts while another encodes, and the
+  // overlap is about 35 cycles.
+  localparam int VIRUS_BLOCKS = 4;
+  localparam int TOP_ENCODING = 2;
+  localparam int TOP_MINIMUM_CYCLES = 16;
+
   task automatic test_virus();
     bit sent;
     realtime encode_start;
-    int count;
-    count = 4;
+    realtime top_start;
+    realtime top_end;
+    realtime last_ingress;
+    longint window_from;
+    longint window_to;
+    int first;
+    int last;
+    int cycles;
     egress_ready_percent = 100;
     ingress_gap_percent = 0;
     write_register(CONTROL, 32'h1);
-    for (int i = 0; i < count; i++) begin
+    for (int i = 0; i < VIRUS_BLOCKS; i++) begin
       meta_block_stimulus stimulus;
-      stimulus = full_lane_meta_block(i == count - 1, 1'b1);
+      stimulus = full_lane_meta_block(i == VIRUS_BLOCKS - 1, 1'b1);
       send_stimulus(stimulus, sent);
       if (i == 0) encode_start = last_beat_time;
+      if (i == TOP_ENCODING) top_start = last_beat_time;
     end
+    last_ingress = last_beat_time;
     wait_for_drain(20000);
     check_registers_after_traffic();
+
+    // Find the egress burst that runs when the top's window opens
+    first = 0;
+    while (first < egress_times.size() && egress_times[first] < top_start) first++;
+    if (first == 0 || first == egress_times.size() || top_start - egress_times[first - 1] > 1.5 * period_ns) begin
+      fail($sformatf("no egress burst runs at %0.1f ns, when meta-block %0d starts encoding", top_start, TOP_ENCODING));
+      return;
+    end
+    last = first;
+    while (last + 1 < egress_times.size() && egress_times[last + 1] - egress_times[last] < 1.5 * period_ns) last++;
+    top_end = egress_times[last];
+
+    // Round the window inward to whole nanoseconds
+    window_from = longint'($ceil(top_start));
+    window_to = longint'($floor(top_end));
+    cycles = int'(real'(window_to - window_from) / period_ns);
+    note($sformatf("top window: %0d to %0d ns, %0d cycles, %0d egress beats in a row, meta-block %0d arriving",
+                   window_from, window_to, cycles, last - first + 1, TOP_ENCODING + 1));
+    if (top_end >= last_ingress) fail("the ingress finished inside the top's window");
+    if (cycles < TOP_MINIMUM_CYCLES) fail($sformatf("the top's window is %0d cycles long", cycles));
+
     $display("FIGURE virus_from_ns %0d", longint'($floor(encode_start)));
     $display("FIGURE virus_to_ns %0d", longint'($ceil(first_egress_time)));
+    $display("FIGURE virus_top_from_ns %0d", window_from);
+    $display("FIGURE virus_top_to_ns %0d", window_to);
   endtask
 
   // Clock gates while idle, while busy and with GATE_OPEN

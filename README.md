@@ -26,7 +26,10 @@ the engine, run 119 for the top), with every figure within the record's 2%
 The engines start at the specification's 62% utilization (die 281.6 x
 122.6 um, 34,513 um2) and the top is drawn around them (417.3 x 542.4 um,
 226,333 um2), inside the outline goals of 35,000 and 235,000 um2.
-`signoff/pending` is empty.
+`signoff/pending` lists two misses: over the top's own virus window, a
+stitch while an engine encodes and the ingress loads, the top's static drop
+on VSS is 2.054% against its 1.60%, and 1.950% at a clock buffer against
+1.6% (run 132), so main's top does not sign off with that window.
 The RTL is frozen (see the plan, section "RTL freeze").
 
 **Main after release 1.0** changes only the top's clock stage and ECO, for
@@ -69,6 +72,17 @@ Open, and where the release falls short of the aims:
   4. The same with the ingress data inputs' hold repaired on their own
      branches: 94.3 ps, setup +12.0 ps at sign-off and +18.6 ps flat, hold
      +17.3 ps at sign-off and +8.0 ps flat (runs 122 to 124).
+- The top's static drop on VSS over its own virus window is 2.054%
+  (12.9 mV) against 1.60%, and 2.57% against 2.0% at 1.25 times the virus
+  power, at the east edge (x 403 to 416 um), where 2,179 cells of the egress
+  register, its output buffers, the stitcher and their repair buffers lie
+  over the limit (1,875 cells, run 132, `runs/127_top_virus_window.rst`). That window, a stitch while an
+  engine encodes and the ingress loads, draws 16.0 mW more east of
+  x = 300 um than the engine's window, in which the drop was 1.244%.
+  The M7 straps stand 10.8 um apart in the east strip, and no strap was
+  added. VDD passes at 1.487%. Over this window the top's own drop at its
+  clock buffers reaches 1.950% on VSS (`clkbuf_leaf_44_clock_top_out`),
+  over the 1.6% for clock cells, and `make clock-ir` was not run on it.
 - `GATE_OPEN` does not reach each engine's switch-code and row clock gates
   (see `tb/README.rst`), so the virus runs with those two gates not held
   open; the RTL is frozen.
@@ -106,8 +120,8 @@ figures are in `runs/112_release_1_0.rst`.
 | Throughput N/M | at most 1.0 | | 2,728 / 2,775 = 0.983 | bench `test=workload,seed=9` |
 | Clock insertion, flat | 650 ps | | 463.0 ps on clk, 466.0 ps on axil_clk | `make flat-clocks` |
 | Clock skew, flat | 120 ps | 110 ps | 94.3 ps between flop, latch and SRAM clock pins, from an ingress register to engine 0's input register (176.0 ps with clock gates counted, for information); release 1.0: 114.9 ps | `make flat-clocks` |
-| Static IR drop at the virus power | 1.60% top, 0.80% engine, 1.6% at clock cells | 5% under each | engine 0.680% (VDD) and 0.653% (VSS) fed at the landings; top 1.369% (VDD) and 1.244% (VSS) from the bumps, with the engines' power; both levels added at every clock cell 1.369% at worst (a leaf buffer of the top's tree), 1.711% at 1.25 times the virus power against 2%; the top drops 0.49% to 0.56% at the engines' pins; maps in `doc/images` | 123, 124, `make clock-ir` |
-| Power at the virus window | more than the sustained run | | engine 99.5 mW; top 492.4 mW with the four engines' runs (SRAMs from Liberty, estimates) | 123, 124 |
+| Static IR drop at the virus power | 1.60% top, 0.80% engine, 1.6% at clock cells | 5% under each | engine 0.680% (VDD) and 0.653% (VSS) fed at the landings; top over its own window (run 132) 1.487% (VDD) and **2.054% (VSS), a miss**, and over the engine's window 1.369% (VDD) and 1.244% (VSS) from the bumps, with the engines' power; over the engine's window both levels added at every clock cell 1.369% at worst (a leaf buffer of the top's tree), 1.711% at 1.25 times the virus power against 2%; the top drops 0.49% to 0.56% at the engines' pins; maps in `doc/images` | 123, 124, 132, `make clock-ir` |
+| Power at the virus window | more than the sustained run | | engine 99.5 mW against 45.0 mW sustained; block 506.3 mW in the top's window, over a stitch, against 216.1 mW sustained, of which the top's own cells 108.2 mW against 36.1 mW (SRAMs from Liberty, estimates) | 123, 127 to 131, `make sustained-power` |
 | DRC and LVS | no error beyond a stock block's | | engine and top clean (the top's DRC on the 462 windows that found run 109's M4.S.2 markers, now cleared) | 123, 124 |
 | Memory BIST | passes on the final netlists | | gate-level simulation with BIST passes at both levels | 123, 124 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | | engine 99.1% lines, 98.3% branches, mutants 28 and 19; top 99.3% and 98.6%, mutants 28 and 18 | 123, 124 |
@@ -127,6 +141,7 @@ figures are in `runs/112_release_1_0.rst`.
 | `make liberty-flat` | The top's Liberty against flat timing at its ports |
 | `make signoff` | Both whole sign-off runs, then the flat timing, flat clock, SLVT and clock-cell IR checks, the hand-off views and the Liberty check (about 3 hours from an empty build folder on 8 threads; give it at least 32 GB of memory and run nothing else large beside it) |
 | `make model-test` | The reference model's decode test |
+| `make sustained-power` | Both levels' power on the sustained run, then `make virus-power`, which fails unless each level's virus window draws more (needs both sign-off runs in `build/signoff`) |
 | `make scan-shift` | Scan shift through every chain of both levels' routed netlists (about 5 minutes) |
 | `make flat-timing flat-clocks slvt-share clock-ir ir-maps` | The project's own checks on both sign-off outputs (`checks/README.rst`, `checks/ir_README.rst`) |
 | `signoff run signoff/brotli_engine.toml` | The engine's whole sign-off run (about 15 to 19 minutes) |
