@@ -60,6 +60,7 @@ help:
 	@echo "make handoff                  both levels' GDS, LEF, Liberty, netlist, SPEF, SDC and drop maps, with a manifest"
 	@echo "make length-codes             length code unit test over every 16-bit value"
 	@echo "make clock-gates              gate bench: every clock gate closed while idle, open with GATE_OPEN"
+	@echo "make sustained-power         both levels' sustained power, and each virus window above it"
 	@echo "make signoff                  every level's whole sign-off run and the project's own checks"
 	@echo "make pictures                 copy both placement pictures into doc/images"
 	@echo "THREADS=$(THREADS) BUILD=$(BUILD)"
@@ -71,6 +72,7 @@ include flow/brotli_encoder/rules.mk
 include flow/brotli_encoder/gds.mk
 include checks/timing.mk
 include checks/ir.mk
+include checks/power.mk
 
 # Scan shift through the chains of the routed netlists
 # Each equivalence netlist rule also writes the full netlist with its scan outputs.
@@ -296,6 +298,7 @@ SIGNOFF_RECORD ?=
 signoff: $(ENGINE_BUILD)/final.gds brotli_engine-views brotli_engine-equiv $(TOP_BUILD)/final.gds brotli_encoder-equiv scan-shift four-state clock-gates
 	signoff run signoff/brotli_engine.toml --out $(BUILD)/signoff/brotli_engine $(SIGNOFF_RECORD)
 	signoff run signoff/brotli_encoder.toml --out $(BUILD)/signoff/brotli_encoder $(SIGNOFF_RECORD)
+	$(MAKE) sustained-power
 	$(MAKE) -j2 flat-timing
 	$(MAKE) flat-clocks slvt-share clock-ir
 	$(MAKE) handoff

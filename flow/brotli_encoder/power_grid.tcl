@@ -44,6 +44,18 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 puts [format "power grid: %d M7 strap pairs at 5.4 um up to x = %.2f um, %d at 10.8 um east of it" \
     $dense_count [expr {$core_left + $east_offset}] $east_count]
 
+# Add a VSS strap at the east edge
+# The last pair ends on VDD about 8 um inside the core's east edge, so the
+# egress register and its port buffers there reached VSS 13 um away, and the
+# top's virus window, a stitch at full rate, dropped VSS by 2.05% at that
+# edge. One more strap, 5.4 um after the last, carries on the alternation.
+set edge_offset [expr {$east_offset + $east_count * 10.8}]
+if {$edge_offset + 0.272 < $core_right - $core_left} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset $edge_offset \
+        -number_of_straps 1 -nets VSS
+    puts [format "power grid: VSS strap at the east edge, x = %.2f um" [expr {$core_left + $edge_offset}]]
+}
+
 # M8 and M9 mesh
 # The 2 um straps alternate VDD and VSS every 3.75 um, so each net has a
 # strap every 7.5 um and about half of each layer carries supply. A 16 um
