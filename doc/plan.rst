@@ -357,8 +357,13 @@ The sign-off modes are ``func``, ``mbist`` and ``shift``.
 and is listed as an asynchronous input.
 In ``func``, ``test_mode``, ``scan_en`` and the synchronized BIST enable are
 held at 0 by case analysis.
-In ``mbist`` the synchronized enable is 1 and the BIST paths into every SRAM
-are timed at 714 ps.
+In ``mbist`` the synchronized enable is left free, so the BIST paths into
+every SRAM are timed at 714 ps together with the enable's own edge, which
+starts the march and clears the results, from the second synchronizer flop
+into the engines, the BIST start detector and the ingress ready.
+The engine's ``mbist_en`` has the budget of its other inputs from the top in
+``mbist`` and is held at 0 in the other modes. Its timing views are written
+with the ``mbist`` constraints, so that they carry the pin's setup and hold.
 In ``shift``, ``test_mode`` and ``scan_en`` are 1 and only ``scan_clk``
 exists.
 

@@ -28,10 +28,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # BIST enable after its synchronizer
-# BIST runs for the whole mode, so the BIST paths into every SRAM are timed.
-# The second flop drives its inverted output, so the enable held high is a 0
-# on that pin.
-set_case_analysis 0 [get_pins u_mbist_sync?second*/QN]
+# The synchronized enable is not held in this mode. Its rise starts the march
+# and its fall clears the results, so the single-cycle paths from the second
+# flop into each engine's mbist_en, the BIST start detector and the ingress
+# ready are timed here, together with the BIST paths into every SRAM.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk axil_clk}]

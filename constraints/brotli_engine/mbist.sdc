@@ -19,9 +19,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low, so that every scan flop takes its functional data.
 set_case_analysis 0 [get_ports scan_en]
-# Hold mbist_en high. It comes from the top's synchronizer and stays high for
-# the whole march, so the BIST paths into every SRAM are timed at clk.
-set_case_analysis 1 [get_ports mbist_en]
 
 # Drivers and loads
 set data_inputs [all_inputs -no_clocks]
@@ -36,7 +33,9 @@ set outside [at_mean_arrival clk]
 # Inputs from the top's registers
 # Outside: clock to Q 60, wire and two buffers 80, clock OCV on the unshared
 # branches 45, tree matching 25, so 210 ps, taken as 250. The engine keeps
-# 444 ps from the pin to its input register.
+# 444 ps from the pin to its input register. mbist_en is one of these inputs
+# and is not held here, so that its edge, which starts the march and clears
+# the results, is timed into the mbist_enable register.
 set_input_delay {*}$outside -max 250 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
 

@@ -271,9 +271,9 @@ puts $summary [format "func_hold_ps %.1f" [sta::worst_slack -min]]
 puts [format "eco: func setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Report the memory BIST mode
-# Its constraints differ from the functional ones only in the value of the
-# synchronized BIST enable, so the case analysis is turned over in place.
-set_case_analysis 0 [get_pins u_mbist_sync?second*/QN]
+# Its constraints differ from the functional ones only in leaving the
+# synchronized BIST enable free, so the case analysis is lifted in place.
+unset_case_analysis [get_pins u_mbist_sync?second*/QN]
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_mbist_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/eco_mbist_hold.rpt
 puts $summary [format "mbist_setup_ps %.1f" [sta::worst_slack -max]]

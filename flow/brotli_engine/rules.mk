@@ -122,13 +122,16 @@ brotli_engine-check: $(ENGINE_CHECK_DEF)
 # Liberty loaded, since with several corners loaded every model takes the
 # slow clock-to-output. The SDC loses its set_driving_cell lines, which
 # name slow-corner cells and would be counted into every arc of the model.
+# It is the memory BIST mode's, which differs from the functional one only
+# in leaving mbist_en free, so that the views carry that pin's setup and
+# hold and the top times the BIST enable into the engines.
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
 ENGINE_VIEW_SOURCE ?= $(ENGINE_BUILD)/5_route.odb
 ENGINE_VIEW_SPEF ?= $(ENGINE_BUILD)/5_route.spef
 ENGINE_VIEW_CORNERS := SS FF TT
 ENGINE_VIEW_SDC := $(ENGINE_BUILD)/views.sdc
 
-$(ENGINE_VIEW_SDC): $(ENGINE_CONSTRAINTS)/func.sdc
+$(ENGINE_VIEW_SDC): $(ENGINE_CONSTRAINTS)/mbist.sdc
 	@mkdir -p $(@D)
 	@sed '/^set_driving_cell/d' $< > $@
 
