@@ -28,17 +28,14 @@ buffer_scan_enable scan_en 24 6 BUFx8_ASAP7_75t_R
 
 # Buffer the ports and repair slew, load and fanout
 # Test inputs are held by case analysis in the functional mode, so their nets
-# are only buffered with -case_ports. The case analysis of scan_en and
-# mbist_en is lifted for these steps, because both switch in a sign-off mode
-# and need a port buffer, and the scan enable's tree must be repaired for
-# slew like any other net.
+# are only buffered with -case_ports. The scan enable's is lifted for these
+# steps, so that its tree's nets are repaired for slew like any other net.
 puts "place: repair design"
 estimate_parasitics -placement
-set switched_inputs [get_ports {scan_en mbist_en}]
-unset_case_analysis $switched_inputs
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design -case_ports
-set_case_analysis 0 $switched_inputs
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 detailed_placement

@@ -11,6 +11,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Buffer the BIST enable's port
+# mbist_en switches in the memory BIST mode, so it needs a port buffer, but
+# the functional constraints hold it, and placement leaves held ports alone.
+# Buffering it here, after the clock tree, keeps the placement and tree that
+# the functional constraints gave; buffering it in placement moved the
+# engine's insertion delay from 270 to 288 ps and cost the top 11 ps of setup.
+set mbist_loads {}
+foreach iterm [[[ord::get_db_block] findNet mbist_en] getITerms] {
+    lappend mbist_loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $mbist_loads \
+    -buffer_name port_buffer_mbist_en -net_name port_net_mbist_en
+detailed_placement
+puts "route: mbist_en buffered for [llength $mbist_loads] loads"
+
 # Route globally
 # Signals use M2 to M6 and reach the cell pins on M1. The clock tree keeps to
 # M4 to M6, as the floorplan set it. Without -allow_congestion the route stops
