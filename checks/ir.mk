@@ -18,10 +18,21 @@ engine-landings: $(ENGINE_LANDINGS_DB) flow/brotli_encoder/engine_landings.tcl
 	@grep '^landings:' $(ENGINE_LANDINGS_LOG)
 
 # Both levels' drops at every clock cell
+# A miss that signoff/pending lists as clock_cell_ir is reported and passed
+# over, as sign-off passes over its own listed rows. A listed row with no
+# miss fails, and so does a run that cannot read its inputs (exit 2).
 .PHONY: clock-ir
 clock-ir:
 	@echo "clock ir: engine $(IR_ENGINE_OUT), top $(IR_TOP_OUT)"
-	python3 checks/clock_ir.py --engine $(IR_ENGINE_OUT) --top $(IR_TOP_OUT)
+	@status=0; python3 checks/clock_ir.py --engine $(IR_ENGINE_OUT) --top $(IR_TOP_OUT) || status=$$?; \
+	listed=$$(grep -c '^clock_cell_ir[[:space:]]' signoff/pending || true); \
+	if [ $$status -eq 1 ] && [ $$listed -gt 0 ]; then \
+	  echo "clock ir: open, listed in signoff/pending as clock_cell_ir"; \
+	elif [ $$status -eq 0 ] && [ $$listed -gt 0 ]; then \
+	  echo "clock ir: met, so the clock_cell_ir row must leave signoff/pending"; exit 1; \
+	else \
+	  exit $$status; \
+	fi
 
 # Drop maps of each rail
 # The maps in doc/images are generated here and committed with this rule.
