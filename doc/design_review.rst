@@ -48,20 +48,25 @@ The results name the records in ``runs/`` of the runs that gave them.
        of command word
      - High
      - At most one switch of each category a word; a further literal switch
-       takes a switch word and a cycle, counted in M
-     - Case file ``switches``, ``test=switches``
-     - Pass. ``test=cases`` and ``test=switches``, with a switch before each
-       literal of two cycles and switch words of runs 1 to 13 (run 072)
+       takes a switch word and a cycle
+     - Case file ``switches``, ``test=switches``, ``test=lane_switches``
+     - Coding passes: ``test=cases`` and ``test=switches``, with a switch
+       before each literal of two cycles and switch words of runs 1 to 13
+       (run 072). Throughput misses: the specification counts no cycle for a
+       switch word, and N/M is 1.123 on the sustained run and 1.500 on
+       ``test=lane_switches`` (run 139, in the pending list)
    * - R4
      - The virus could not keep three engines encoding, and "lowest idle
        engine" never used engine 3
      - Medium
-     - Round-robin over idle engines; the power window lies over
-       ``u_engine0``'s encode phase and sign-off counts every engine copy at
-       that power
-     - ``test=virus`` and the engine's power figure
-     - Pass. ``test=virus`` passes (run 072), and the engine draws 98.5 mW in
-       its window against 45.0 mW on the sustained run (run 042)
+     - Round-robin over idle engines; the engine's power window lies over
+       ``u_engine0``'s encode phase, sign-off counts every engine copy at
+       that power, and the top's window is a stitch at full rate while
+       ``u_engine2`` encodes and the ingress loads
+     - ``test=virus``, both levels' power figures and ``make
+       sustained-power``
+     - Pass. ``test=virus`` passes, and each level's window draws more than
+       its sustained run (runs 138 and 139, ``runs/133_fixes_and_checks.rst``)
    * - R5
      - Packing the header in the encode phase cost 10 to 16 cycles a
        meta-block
@@ -69,7 +74,8 @@ The results name the records in ``runs/`` of the runs that gave them.
      - Header bits pass through the packer in the receive phase, and N counts
        from the first command taken
      - ``test=workload`` goal N/M ≤ 1.0
-     - Pass. N/M = 2,728 / 2,777 = 0.98 (run 072)
+     - The header costs no encode cycle. N/M = 3,063 / 2,728 = 1.123
+       misses the goal because of switch words (R3, run 139)
    * - R6
      - The ingress brings about 8 literals a cycle for 24 lanes
      - High
@@ -96,12 +102,13 @@ The results name the records in ``runs/`` of the runs that gave them.
    * - R9
      - The start of memory BIST was neither timed nor synchronized
      - Medium
-     - A two-flop synchronizer for ``mbist_en``, a crossing entry for the pin,
-       and case analysis on the synchronized net
+     - A two-flop synchronizer for ``mbist_en`` and a crossing entry for the
+       pin; the ``mbist`` mode times the synchronized enable into every load
+       at both levels, and the engine's views carry ``mbist_en``'s check
      - ``test=bist`` (random phase), ``test=bist_fault``, the crossings check
-     - Pass. The runs pass (run 072), and the top's crossings check passes
-       on its routed netlist (run 083) and on the netlist after the ECO
-       (runs 094, 097 and 100)
+     - Pass. The runs pass (run 072), the top's crossings check passes on
+       the netlist after the ECO (runs 100 and 139), and the enable's paths
+       meet setup and hold at SS and FF (run 139)
    * - R10
      - A 1.5% top and 0.7% engine split passes each level but gives 2.2% at a
        clock gate against 1.6%, and the engine fed over all its pins left out

@@ -83,3 +83,8 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 130,brotli_encoder,40043,power,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
 131,brotli_encoder,40043,power-sustained,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
 132,brotli_encoder,40043,ir-fail,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,127_top_virus_window.rst
+133,brotli_encoder,39987,eco-trial,2.2,0.0,12.3,3785,0,0,415.1 x 540.3,76.4,78938,10274.6,17.6,133_fixes_and_checks.rst
+134,brotli_encoder,39987,eco-trial,5.9,0.0,11.9,3756,0,0,415.1 x 540.3,76.4,79296,10357.7,15.8,133_fixes_and_checks.rst
+135,brotli_encoder,39930,eco-trial,-6.5,n/a,2.6,3993,0,0,415.1 x 540.3,76.3,77475,10073.4,15.7,133_fixes_and_checks.rst
+136,brotli_encoder,39930,eco-trial,5.1,0.0,4.4,3186,0,0,415.1 x 540.3,76.3,78784,10242.0,14.8,133_fixes_and_checks.rst
+137,brotli_encoder,39930,ir-trial,n/a,n/a,n/a,n/a,n/a,n/a,415.1 x 540.3,n/a,n/a,n/a,n/a,133_fixes_and_checks.rst
