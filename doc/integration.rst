@@ -102,9 +102,9 @@ with one moved 50 um vertically.
 Power and IR drop
 -----------------
 
-Figures of main's build (runs 123 and 124, record
-``runs/122_ingress_hold_branches.rst``; release 1.0's, runs 112 and 118,
-are in ``runs/112_release_1_0.rst``), at SS, 0.63 V, 100 C.
+Figures of main's build (runs 138 and 139, one ``make signoff``, record
+``runs/133_fixes_and_checks.rst``; release 1.0's, runs 112 and 118, are in
+``runs/112_release_1_0.rst``), at SS, 0.63 V, 100 C.
 The SRAMs' power comes from typical-only Liberty, so these are estimates.
 
 .. list-table::
@@ -114,23 +114,22 @@ The SRAMs' power comes from typical-only Liberty, so these are estimates.
    * - Power
      - Figure
      - Run
-   * - Engine, virus window
-     - 99.5 mW
-     - 123
+   * - Engine, virus window (``u_engine0`` encoding)
+     - 100.5 mW
+     - 138
    * - Block, top's virus window, with the four engines' runs
-     - 506.3 mW
-     - 130
+     - 510.8 mW
+     - 139
    * - Engine, sustained run
-     - 45.0 mW
-     - 128
+     - 47.2 mW
+     - ``make sustained-power`` on 138
    * - Block, sustained run, with the four engines' sustained runs
-     - 216.1 mW
-     - 131
+     - 224.9 mW
+     - ``make sustained-power`` on 139
 
-The top's window lies over a stitch, while an engine encodes and the
-ingress loads (record ``runs/127_top_virus_window.rst``).
-Over the engine's window the block drew 492.4 mW (run 124).
-The block draws about 0.80 A a rail in the top's virus window (1.00 A at
+The top's window lies over a stitch at full rate, while an engine encodes
+and the ingress loads (record ``runs/127_top_virus_window.rst``).
+The block draws about 0.81 A a rail in the top's virus window (1.01 A at
 1.25 times the virus power), about 16 mA a bump.
 Sign-off holds every feed point at the supply, so the block's drop starts
 at its bumps and uses all of the specification's 3% per rail at 1.25 times
@@ -148,24 +147,21 @@ Your package and grid above the bumps must not add to it.
    * - Top, from the bumps
      - 1.60%
      - 2.0%
-     - VDD 1.487%, VSS 2.054% over the top's window, a miss on VSS (run
-       132); VDD 1.369%, VSS 1.244% over the engine's window (run 124)
+     - VDD 1.58%, VSS 1.668%, a miss on VSS at the east edge (run 139)
    * - Engine, from the top's M7 landings
      - 0.80%
      - 1.0%
-     - VDD 0.680%, VSS 0.653% (run 123)
+     - VDD 0.680%, VSS 0.653% (run 138)
    * - Top, at the engines' pins
      - in the top's 1.60%
      - in the top's 2.0%
-     - VDD 0.486% to 0.550%, VSS 0.488% to 0.558% over the engine's
-       window (run 124)
+     - VDD 0.493% to 0.553%, VSS 0.496% to 0.560% (run 139)
    * - Clock cells, both levels added
      - 1.6%
      - 2.0%
-     - 1.369% at a leaf buffer of the top's tree, 1.711% at 1.25 times,
-       over the engine's window (run 124); over the top's window the top
-       alone reaches 1.950% on VSS at ``clkbuf_leaf_44_clock_top_out``
-       (run 132)
+     - 1.636% on VSS at ``clkbuf_leaf_74_clock_top_out``, a miss at the
+       east edge; every other clock cell 1.582% or less (``make clock-ir``
+       on runs 138 and 139)
 
 The drop maps of each rail at both levels, at 1 and 1.25 times the virus
 power, are among the hand-off files.
@@ -186,16 +182,16 @@ pins.
    :widths: 50 25 25
 
    * - At SS with 5% OCV, both levels flat
-     - Main's build (run 124)
+     - Main's build (runs 138 and 139)
      - Limit
    * - ``clk`` insertion, to the latest clock pin
-     - 463.0 ps
+     - 461.1 ps
      - 650 ps
    * - ``axil_clk`` insertion
-     - 466.0 ps
+     - 462.6 ps
      - 650 ps
    * - Skew between clock pins of flops, latches and SRAMs
-     - 94.3 ps (aim 110 ps; release 1.0: 114.9 ps)
+     - 84.4 ps (aim 110 ps; release 1.0: 114.9 ps)
      - 120 ps
 
 The port budgets count from the mean clock arrival at the block's

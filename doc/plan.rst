@@ -817,55 +817,53 @@ One ``make signoff`` call on a clean checkout of commit ``1b78b58`` built
 release 1.0 on the frozen RTL and the floorplan at RTL freeze (runs 112 and
 118, with the release runs 117 and 119; record
 ``runs/112_release_1_0.rst``).
-The build signed off before it, on the first floorplan, was commit
-``251300c`` (runs 099 and 100, record ``runs/099_clean_signoff_pass.rst``).
-Main's build changes only the top's clock stage and ECO (each staging
-bank's clock gate beside its bank, the ingress data inputs' hold repaired
-on their own branches), for the flat skew aim; one ``make signoff`` call
-on a clean checkout of commit ``3c71e7b`` with those settings, now the
-defaults, signed it off (runs 123 and 124, record
-``runs/122_ingress_hold_branches.rst``). Its engine is release 1.0's.
+Main's build adds the two RTL fixes above, the timed BIST enable, the
+top's own virus window with a VSS strap at the east edge, and the bank
+clock gates beside their banks with the ingress data hold repaired on its
+own branches (``runs/122_ingress_hold_branches.rst``). One ``make signoff``
+call on a clean checkout of commit ``b4633b9`` built it (runs 138 and 139,
+record ``runs/133_fixes_and_checks.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - Engine (runs 112 and 123)
+     - Engine, main (run 138)
      - Top, release 1.0 (run 118)
-     - Top, main (run 124)
+     - Top, main (run 139)
    * - Synthesized cells
-     - 42,575
+     - 42,324
      - 40,023 of its own
-     - 40,023 of its own
+     - 39,910 of its own
    * - Placed cells
-     - 53,562
+     - 52,997
      - 76,418 of its own
-     - 78,409 of its own
+     - 78,790 of its own
    * - Outline (die)
-     - 281.6 × 122.6 um (34,513 um2)
+     - 281.5 × 122.6 um (34,507 um2)
      - 417.3 × 542.4 um (226,333 um2, 1.30:1)
      - the same
    * - Utilization at the floorplan and after placement
-     - 62.1% and 67.8%
+     - 62.1% and 67.7%
      - 76.3% after placement
      - 76.3% after placement
    * - Setup at SS and hold at FF
-     - +28.8 ps and +8.0 ps
+     - +39.9 ps and +7.9 ps
      - +15.2 ps and +17.9 ps
-     - +12.0 ps and +17.3 ps
+     - +5.9 ps and +16.3 ps
    * - Flat clock skew on ``clk``, both levels
      - (flat)
      - 114.9 ps
-     - 94.3 ps
+     - 84.4 ps
    * - IR drop at the virus power, VDD and VSS
      - 0.680% and 0.653%
-     - 1.405% and 1.249%
-     - 1.369% and 1.244%
+     - 1.405% and 1.249% over the engine's window
+     - 1.58% and 1.668% over the top's window (a miss)
    * - Power in the virus window
-     - 99.5 mW
+     - 100.5 mW
      - 492.1 mW with the four engines
-     - 492.4 mW with the four engines
+     - 510.8 mW with the four engines
    * - Line and branch coverage
      - 99.1% and 98.3%
      - 99.3% and 98.6%

@@ -119,7 +119,92 @@ make. ``signoff/pending`` lists the goal with its figure.
 Whole sign-off, runs 138 and 139
 --------------------------------
 
-To be completed from the whole run.
+``make signoff SIGNOFF_RECORD=--record`` ran on a clean clone of commit
+b4633b9 with an empty home and build folder. Its layout of the top was
+byte-identical to run 136's (``6_eco.def``). Before the top's sign-off run
+began, the clone's ``signoff/pending`` and ``checks/ir.mk`` were brought to
+commit 1d1735a, which changes only those two files: the VSS and clock-cell
+rows measured in run 137, and ``make clock-ir`` passing over a listed miss.
+
+.. code-block:: text
+
+   SIGNOFF PASS brotli_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           1 of 2 items passed, 5915 s
+           fail drop/VSS: 1.6683 % (at most 1.6), 10.5 mV at output37662 (415.719, 324) [open: ...]
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN brotli_encoder (not signed off): 26 passed; open: ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Engine (run 138)
+     - Top (run 139)
+   * - Setup at SS, worst mode
+     - +39.9 ps
+     - +5.9 ps (``s_axis_tdata[309]`` to its ingress register)
+   * - Hold at FF, worst mode
+     - +7.9 ps
+     - +16.3 ps
+   * - IR drop, VDD and VSS
+     - 0.680% and 0.653%
+     - 1.58% and 1.668% (miss)
+   * - Power in the virus window
+     - 100.5 mW
+     - 510.8 mW with the four engines
+   * - Synthesized and placed cells
+     - 42,324 and 52,997
+     - 39,910 and 78,790 of its own
+   * - BIST enable's paths, setup and hold at SS
+     - (timed, not among the worst)
+     - +97.7 ps into ``u_engine0/mbist_en`` and +136.3 ps into the ingress
+       ready
+   * - BIST enable's paths, setup and hold at FF
+     - (timed, not among the worst)
+     - +323.5 ps and +68.9 ps
+   * - Mutants, all and control
+     - 28 of 30 and 19 of 20
+     - 28 of 30 and 18 of 20
+
+The BIST enable's figures come from a timing session of the sign-off
+layout and parasitics with the ``mbist`` constraints, one corner a session,
+whose whole-design worst slacks equal sign-off's (setup +5.9 ps and hold
++34.6 ps at SS, +153.7 ps and +16.3 ps at FF); sign-off's reports list
+only the worst paths, which these are not. Its 41 endpoints are the four
+engines' ``mbist_en``, the ingress ready and 36 registers of the top's BIST.
+
+The scan shift simulation, the four-state bench and the gate bench passed
+inside the command. The checks that follow the sign-off runs were run by
+hand on the same sign-off outputs while the command went on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - PASS in every mode at SS and FF: setup +13.3 ps, hold +12.0 ps
+   * - ``make flat-clocks``
+     - PASS: insertion 461.1 ps on ``clk`` and 462.6 ps on ``axil_clk``,
+       skew 84.4 ps (166.9 ps with clock gates, for information)
+   * - ``make slvt-share``
+     - PASS: engine 6.14%, top 14.75%, both levels 8.47%
+   * - ``make sustained-power``
+     - PASS, inside the command: engine 100.5 mW against 47.2 mW
+       sustained (2.13 times), block 510.8 mW against 224.9 mW (2.27
+       times), the top's own cells 108.8 mW against 36.3 mW (3.00 times)
+   * - ``make clock-ir``
+     - open on its listed row: 1.636% on VSS at
+       ``clkbuf_leaf_74_clock_top_out``, 1 of 1,520 clock cells; any cell
+       1.668% against 2.40%
+   * - ``make handoff``
+     - PASS: 45 files, among them 18 SDC files, one a mode and corner a
+       level, each read alone with no message and equal to sign-off's
+       session in its worst setup and hold, reference pins and constraints
+   * - ``make liberty-flat``
+     - PASS at SS, FF and TT: 2,346 port slacks of each view compared with flat timing, none more than 5 ps above or 10 ps below
 
 Not checked
 -----------
