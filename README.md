@@ -6,7 +6,7 @@ It takes meta-blocks from the match finder on a 512-bit AXI4-Stream, with
 their prefix codes built and their header coded, hands each one to one of four
 hardened engines (`brotli_engine`), and joins the engines' bit streams in
 order onto a 512-bit AXI4-Stream to the stream DMA.
-Each engine codes a command and up to six literals a cycle: block switches,
+Each engine codes one command word and up to six of its literals a cycle: block switches,
 the distance cache, insert-and-copy and distance codes, and the literals'
 context-modeled codes from per-lane SRAMs.
 AXI4-Lite at half the core clock configures the block.
