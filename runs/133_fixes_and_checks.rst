@@ -1,4 +1,4 @@
-Stitcher and encode-counter fixes, BIST enable timing and the top's window (runs 133 to 139)
+Stitcher and encode-counter fixes, BIST enable timing and the top's window (runs 133 to 140)
 ==========================================================================================
 
 One change set, laid out once and signed off at both levels:
@@ -174,9 +174,11 @@ whose whole-design worst slacks equal sign-off's (setup +5.9 ps and hold
 only the worst paths, which these are not. Its 41 endpoints are the four
 engines' ``mbist_en``, the ingress ready and 36 registers of the top's BIST.
 
-The scan shift simulation, the four-state bench and the gate bench passed
-inside the command. The checks that follow the sign-off runs were run by
-hand on the same sign-off outputs while the command went on:
+The command ended with exit 0 after 11,196 s. The scan shift simulation,
+the four-state bench and the gate bench passed inside it. The checks that
+follow the sign-off runs were first run by hand on the same sign-off
+outputs while the command went on, and the command's own runs of them then
+gave the same results:
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +207,16 @@ hand on the same sign-off outputs while the command went on:
        session in its worst setup and hold, reference pins and constraints
    * - ``make liberty-flat``
      - PASS at SS, FF and TT: 2,346 port slacks of each view compared with flat timing, none more than 5 ps above or 10 ps below
+
+Edge strap at the core's edge, run 140
+--------------------------------------
+
+A trial moved the east edge's VSS strap to 0.6 um inside the core's edge,
+next to the 34 cells over the limit. The top's ECO check read setup
++1.9 ps (against +5.1 ps) and the IR check VDD 1.455% and VSS 1.602%
+(at ``hold94181``, 415.9, 318.6 um). That run rewrote the engine's GDS
+before the top's check, so the check counted no engine power, and its
+figures are not comparable with run 139's. The change was not kept.
 
 Not checked
 -----------

@@ -90,3 +90,4 @@ run,level,rtl_cells,stage,wns_ps,tns_ps,hold_ps,congested_gcells,overflow,drc,co
 137,brotli_encoder,39930,ir-trial,n/a,n/a,n/a,n/a,n/a,n/a,415.1 x 540.3,n/a,n/a,n/a,n/a,133_fixes_and_checks.rst
 138,brotli_engine,42324,signoff,39.9,0.0,7.7,765,0,0,279.3 x 120.4,67.7,52997,7895.0,6.1,133_fixes_and_checks.rst
 139,brotli_encoder,39910,signoff-open,5.9,0.0,16.3,3186,0,0,415.1 x 540.3,76.3,78790,10242.6,14.8,133_fixes_and_checks.rst
+140,brotli_encoder,39910,ir-trial,1.9,0.0,12.8,n/a,0,0,415.1 x 540.3,n/a,n/a,n/a,n/a,133_fixes_and_checks.rst

@@ -50,15 +50,13 @@ Before the top's run began, the clone's `signoff/pending` and
 `checks/ir.mk` were brought to commit 1d1735a, which changes only those
 two files (the top's drop rows, measured on the byte-identical layout of
 run 137, and `make clock-ir` passing over a listed miss).
-Inside that command the scan shift simulation, the four-state bench, the
-gate bench and `make sustained-power` (each level's virus window above its
-sustained run) passed. The project's checks that follow were run by hand
-on the same sign-off outputs while the command went on, and the command's
-own runs of them had not ended when these figures were recorded: flat
+The command ended with exit 0 after 3 hours 7 minutes. Inside it the scan
+shift simulation, the four-state bench, the gate bench, `make
+sustained-power` (each level's virus window above its sustained run), flat
 timing (setup +13.3 ps, hold +12.0 ps in every mode), flat clocks (skew
 84.4 ps), SLVT share, `make clock-ir` (open on its listed row), `make
 handoff` (45 files, with each SDC file read alone and equal to sign-off's
-session) and `make liberty-flat` (PASS at SS, FF and TT).
+session) and `make liberty-flat` (SS, FF and TT) passed.
 
 The engines start at the specification's 62% utilization (die 281.5 x
 122.6 um) and the top is drawn around them (417.3 x 542.4 um,
@@ -84,6 +82,9 @@ Open, and where main falls short of the specification or the aims:
   leaf clock buffer there reads 1.636% against the 1.6% for clock cells.
   The VSS strap added at the east edge took the worst point from 2.054%
   (run 132); VDD reads 1.58%. Both rows are in `signoff/pending`.
+  A trial with that strap 0.6 um inside the core's edge (run 140) still
+  read 1.602% on VSS, and without the engines' power, which that run
+  failed to count, so it was not kept.
 - Setup at the top is +5.9 ps at sign-off against the aim of +10 ps,
   and the top's routing stage reads -1.2 ps before the ECO repairs it (a
   row in `signoff/pending`, so that CI passes over it).
