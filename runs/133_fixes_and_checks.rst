@@ -1,5 +1,5 @@
 Stitcher and encode-counter fixes, BIST enable timing and the top's window (runs 133 to 140)
-==========================================================================================
+============================================================================================
 
 One change set, laid out once and signed off at both levels:
 
